@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by working concrete cases through it.
+A second round of cases from reading the plan and the requirements followed (R12 to
+R17). Each row gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. A covering run named here is one of the
+testbench's runs (``+test=NAME``) or a flow or sign-off run recorded in ``runs/``.
+The status column says whether that run exists and passes on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R1
+     - On one program path a stream starts a segment only after the other has found the
+       taken branch that ends the previous one. With a late handoff, lookups run at
+       most one block per cycle, the two streams' lookups never meet, and two blocks
+       per cycle over a whole window cannot be reached at any queue depth.
+     - blocks sign-off
+     - Early handoff from the L1 BTB read: the other stream looks up the first hit's
+       target two cycles after the taken lookup, so lookups meet and the age rule
+       decides real conflicts. The goals are the peak rate (both queues hold a block
+       and fetch is ready on both), the handoff of 4 cycles or less, and the sustained
+       rate, recorded.
+     - ``+test=workload`` (FIGURE peak_blocks_per_100_cycles, handoff_cycles,
+       sustained_blocks_per_100_cycles), ``+test=conflict``
+   * - R2
+     - A registered ``fe_s*_ready`` cannot drive a valid/ready source: block A on the
+       port with ready high is delivered twice, or valid drops every other cycle.
+     - breaks function
+     - ``fe_s0_ready`` and ``fe_s1_ready`` drive the output-register enable and queue
+       read pointer in the same cycle. ``be_upd_ready`` stays a flop output with a
+       two-entry buffer.
+     - ``+test=backpressure`` with two seeds, block by block; sign-off timing of the
+       ``fe_*_ready`` paths
+   * - R3
+     - ``cfg_clk`` given as 2.1333 ns against ``clk`` at 1.0667 ns leaves a 0.1 ps setup
+       window on every ``cfg_clk`` to ``clk`` path, because OpenSTA aligns edges only to
+       a relative 1e-6.
+     - blocks sign-off
+     - The SDC derives the ``cfg_clk`` period as twice the ``clk`` period, and the pair
+       is listed as related clocks.
+     - sign-off timing in func and mbist
+   * - R4
+     - Whole-row read-modify-write loses updates when two updates of one row overlap,
+       and the read found no free port.
+     - breaks function
+     - Direction tables are written through ``wmask_in`` from the counters held in the
+       queue entry, with no read. Only the BTB uses read-modify-write, merging its last
+       two written rows into a later update of the same row.
+     - ``+test=update``
+   * - R5
+     - A redirect that removed only younger segments left later entries of the same
+       segment, which fetch then received as wrong-path blocks.
+     - breaks function
+     - A redirect also removes every entry after ``be_redir_ftq`` in its stream and
+       that stream's lookups in flight, and cuts the redirected entry.
+     - ``+test=redirect``
+   * - R6
+     - A redirect during the table walk after reset was ignored, so prediction never
+       started.
+     - breaks function
+     - A redirect is ignored only while the synchronized reset is asserted. During the
+       walk the newest is held and used when the walk ends.
+     - ``+test=resets``, ``+test=redirect``
+   * - R7
+     - Tagged banks on block address bit 0 and BTB banks on bits 1:0 conflict in
+       different ways, which the plan did not state.
+     - breaks function
+     - The conflict rule is stated per bank, and a lookup goes ahead only when it wins
+       every bank it needs.
+     - ``+test=conflict``
+   * - R8
+     - The kit's macro Liberty states 1.345 pJ per clock edge, about 60 mW for the 14
+       macros, which on top of the specification's 23 mW gives about 6% static drop.
+     - blocks sign-off
+     - Run-time copies of the two macro Liberty files without internal power groups,
+       made by a committed script and named as the macros' views. Bumps are fed at
+       every strap point under the pad.
+     - sign-off power and IR drop on the MBIST run
+   * - R9
+     - The locked cell ceiling of 100,000 allows 150,000 synthesized cells, three times
+       the plan.
+     - costs margin
+     - Not changed. The planned size is held by the project's own count against 50,000
+       placed cells, set by ``FTQ_DEPTH``.
+     - first synthesis record in ``runs/``
+   * - R10
+     - A 300 um by 75 um outline holds the macros and the scan flops only at about 58%
+       utilization.
+     - costs margin
+     - First estimate 315 um by 79 um, replaced by the figure from the first synthesis.
+       Halos of 2 um or less.
+     - placed utilization and scan hop figures from ``scripts/check_floorplan.py``
+   * - R11
+     - With ``tck`` stopped at power-up the TAP state is random and could start MBIST
+       once the core leaves reset.
+     - breaks function
+     - MBIST_START is accepted only after the TAP has passed Test-Logic-Reset since the
+       last core reset.
+     - ``+test=tap``
+   * - R12
+     - More than ``FTQ_DEPTH`` consecutive blocks without a branch fill a queue. Only
+       ``be_upd_last`` frees entries and such blocks get no update, so the queue stays
+       full and both streams stop.
+     - breaks function
+     - The interface requires a retire-only update at least once for every eight
+       blocks committed in a stream without another retiring update.
+     - ``+test=straight``
+   * - R13
+     - For a redirect in cycle n, a removed block can still be presented in n + 1, and
+       the corrected segment can carry the same age, so fetch could take a wrong-path
+       block as the corrected path.
+     - breaks function
+     - The interface states that fetch discards removed blocks transferred in cycles n
+       and n + 1, and the block never presents a removed block from n + 2.
+     - the testbench's redirect rule in every run that redirects
+   * - R14
+     - The back end and the block leave reset up to a cycle apart, so a one-cycle start
+       redirect can arrive while the block is still in reset and be lost.
+     - breaks function
+     - The back end holds the start redirect until it sees ``be_upd_ready`` high, and
+       prediction starts only in the first cycle after the walk with no redirect.
+     - ``+test=resets``
+   * - R15
+     - Scan capture needs ``test_mode`` high and ``scan_en`` low, which no mode timed, so
+       hold between the three unbalanced trees in capture was never checked.
+     - costs yield
+     - The shift mode sets only ``test_mode`` by case analysis and leaves ``scan_en``
+       free, so capture paths are timed with all trees on the shift clock.
+     - sign-off timing in the shift mode
+   * - R16
+     - At ``FTQ_DEPTH`` = 24 the queues hold 48 segments, and a 6-bit age compared with
+       wrap-around is right only for distances below 32.
+     - breaks function
+     - The age tag is 7 bits, at the ports too (``fe_s*_age[6:0]``).
+     - ``+test=workload`` (ages wrap past 127)
+   * - R17
+     - A core reset also reset the TAP, which IEEE 1149.1 forbids: a TAP chained with
+       others jumps to Test-Logic-Reset in mid-shift.
+     - breaks function
+     - A ``trst_n`` port resets the TAP, and ``rst_n`` no longer does. MBIST_START still
+       needs a Test-Logic-Reset after each core reset.
+     - ``+test=resets``, ``+test=tap``
