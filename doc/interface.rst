@@ -247,8 +247,10 @@ Control and test (west edge)
 
 Every output leaves a flop. Every input enters a flop with no logic ahead of it,
 except ``fe_s0_ready`` and ``fe_s1_ready``, which drive their stream's output register
-enable and queue read pointer in the same cycle. This lets a stream deliver one block
-in every cycle.
+enable and queue read pointer in the same cycle, so that a stream can deliver one
+block in every cycle, and ``axi_bready`` and ``axi_rready``, which clear their
+response's valid register in the same cycle, so that a response stays valid until it
+is taken and is never given twice.
 
 Blocks, segments and streams
 ----------------------------
@@ -679,12 +681,14 @@ Resets
        A redirect in the first cycle after the reset or during the walk is held as the
        start redirect. ``be_upd_ready`` rises when the walk ends.
    * - ``axi_aresetn``
-     - Every ``axi_*ready`` and ``axi_*valid`` output is low, a transaction under way is
-       dropped, and CTRL returns to ENABLE high. The core, the queues and a running
+     - ``axi_aresetn`` is registered once, so from the cycle after it is first sampled
+       low every ``axi_*ready`` and ``axi_*valid`` output is low, a transaction under way
+       is dropped, and CTRL returns to ENABLE high. The core, the queues and a running
        walk or MBIST are unchanged.
-     - ``axi_aresetn`` is registered once, so the ready outputs rise one cycle after it
-       is sampled high. A request presented in the first cycle after the reset waits
-       for ready and completes normally.
+     - The ready outputs rise after ``axi_aresetn`` has been sampled high twice. A
+       request presented in the first cycle after the reset waits for ready and
+       completes normally. A ready output may be high for one cycle and low for the
+       next while no request is held, which AXI allows.
    * - TAP reset (``trst_n`` or Test-Logic-Reset)
      - The instruction becomes IDCODE and the TAP's data registers clear. A running
        MBIST goes on. The core records that the TAP has passed Test-Logic-Reset.
