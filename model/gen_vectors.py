@@ -843,7 +843,7 @@ def main():
 def package_depth():
     package = REPOSITORY / "rtl" / "bpu_pkg.sv"
     if package.exists():
-        found = re.search(r"FTQ_DEPTH\s*=\s*(\d+)", package.read_text())
+        found = re.search(r"FTQ_DEPTH(?:_DEFAULT)?\s*=\s*(\d+)", package.read_text())
         if found:
             return int(found.group(1))
     return FTQ_DEPTH

@@ -1,6 +1,7 @@
 # Reference model unit tests
 
 import pathlib
+import re
 
 from bpu_model import (CONDITIONAL, JUMP, Bpu, BtbEntry, base_position, base_row, btb_bank, btb_row, btb_tag, fold,
                        footprint, pc_of, shift_history, tagged_entry, tagged_row, tagged_tag, younger)
@@ -403,7 +404,10 @@ def test_reset_clears_tables_and_waits_for_start():
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
-def replay(text, depth=16):
+def replay(text, depth=None):
+    if depth is None:
+        stated = re.search(r"FTQ_DEPTH (\d+)", text)
+        depth = int(stated[1]) if stated else 16
     model = Bpu(depth)
     epoch = 0
     entries = []

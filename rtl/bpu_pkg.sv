@@ -2,7 +2,7 @@
 
 package bpu_pkg;
 
-  parameter int FTQ_DEPTH_DEFAULT = 16;
+  parameter int FTQ_DEPTH_DEFAULT = 12;
 
   // Prediction data kept in a queue entry for training
   typedef struct packed {
