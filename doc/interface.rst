@@ -284,7 +284,8 @@ The index of the next entry after a redirect is ``be_redir_ftq + 1`` (wrapping).
 A stream presents its oldest entry that has not been fetched. The transfer happens
 in a cycle in which ``fe_s<s>_valid`` and ``fe_s<s>_ready`` are both high, and the next
 entry, if any, is presented in the next cycle. Valid stays high, with the same
-fields, until the transfer happens, unless a redirect removes the entry. Fetching an
+fields, until the transfer happens, unless a redirect removes the entry or an MBIST
+run starts (see `Memory BIST`_). Fetching an
 entry does not free it: an entry is freed only when it is retired by an update with
 ``be_upd_last``. A stream whose queue is full stops predicting until entries are
 retired.
@@ -377,7 +378,9 @@ Because only ``be_upd_last`` frees entries, the back end must send a retire-only
 committed in a stream without any other update with ``be_upd_last``. Otherwise a long
 run of blocks with no branch fills the queue and both streams stop.
 
-An update must name an entry that is in the queue and has been fetched. An update
+An update must name an entry that is in the queue and has been fetched. The back end
+never retires an entry that is younger than a branch still to be resolved, so no
+redirect names an entry older than one that has been retired. An update
 with ``be_upd_branch`` high and ``be_upd_last`` low may be sent for any such entry.
 
 Ordering where requests meet
@@ -586,7 +589,8 @@ answer SLVERR; mapped ones answer OKAY.
      - 1 IDLE
      - read
      -
-     - waiting for a start redirect
+     - waiting for a start redirect, from a core reset or flush (walk included) until
+       prediction starts
    * -
      -
      - 2 MBIST_BUSY
@@ -660,7 +664,8 @@ ends with busy low and done high. The start and the status cross between ``tck``
 ``clk`` through synchronizers. March C- leaves every macro at zero, so prediction can
 start after a run without a walk, but the back end must not present lookups or
 updates while MBIST runs: the macros are not available to the core then, and fetch
-valid and ``be_upd_ready`` stay low.
+valid and ``be_upd_ready`` stay low. Blocks already in the queues are kept and are
+presented again when the run ends.
 
 Resets
 ------

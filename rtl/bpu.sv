@@ -127,7 +127,11 @@ module bpu
   logic [1:0][3:0][6:0]      load_rows;
   logic [1:0]                early_handoff;
   logic [1:0][1:0]           early_footprint;
-  logic [1:0]                early_footprint_parity;
+  logic [1:0][3:0][6:0]      early_rows;
+  logic [1:0][3:0][6:0]      early_index_fold;
+  logic [1:0][3:0][11:0]     early_tag_fold;
+  logic [1:0][3:0][6:0]      shifted_index_fold;
+  logic [1:0][3:0][11:0]     shifted_tag_fold;
   logic [1:0][47:2]          early_target;
   logic [1:0]                late_handoff;
   logic [1:0][1:0]           late_footprint;
@@ -371,8 +375,10 @@ module bpu
     .checkpoint_history(checkpoint_history),
     .early_handoff(early_handoff),
     .early_footprint(early_footprint),
-    .early_footprint_parity(early_footprint_parity),
     .early_target(early_target),
+    .early_rows(early_rows),
+    .early_index_fold(early_index_fold),
+    .early_tag_fold(early_tag_fold),
     .late_handoff(late_handoff),
     .late_footprint(late_footprint),
     .late_target(late_target),
@@ -380,6 +386,8 @@ module bpu
     .segment_history(segment_history),
     .segment_index_fold(segment_index_fold),
     .segment_tag_fold(segment_tag_fold),
+    .shifted_index_fold(shifted_index_fold),
+    .shifted_tag_fold(shifted_tag_fold),
     .load_valid(load_valid),
     .load_speculative(load_speculative),
     .load_pc(load_pc),
@@ -400,6 +408,8 @@ module bpu
     .enable(enable),
     .segment_index_fold(segment_index_fold[0]),
     .segment_tag_fold(segment_tag_fold[0]),
+    .shifted_index_fold(shifted_index_fold[0]),
+    .shifted_tag_fold(shifted_tag_fold[0]),
     .load_valid(load_valid[0]),
     .load_speculative(load_speculative[0]),
     .load_pc(load_pc[0]),
@@ -415,8 +425,10 @@ module bpu
     .base_row(lookup_base_row[0]),
     .early_handoff(early_handoff[0]),
     .early_footprint(early_footprint[0]),
-    .early_footprint_parity(early_footprint_parity[0]),
     .early_target(early_target[0]),
+    .early_rows(early_rows[0]),
+    .early_index_fold(early_index_fold[0]),
+    .early_tag_fold(early_tag_fold[0]),
     .late_handoff(late_handoff[0]),
     .late_footprint(late_footprint[0]),
     .late_target(late_target[0]),
@@ -440,6 +452,8 @@ module bpu
     .enable(enable),
     .segment_index_fold(segment_index_fold[1]),
     .segment_tag_fold(segment_tag_fold[1]),
+    .shifted_index_fold(shifted_index_fold[1]),
+    .shifted_tag_fold(shifted_tag_fold[1]),
     .load_valid(load_valid[1]),
     .load_speculative(load_speculative[1]),
     .load_pc(load_pc[1]),
@@ -455,8 +469,10 @@ module bpu
     .base_row(lookup_base_row[1]),
     .early_handoff(early_handoff[1]),
     .early_footprint(early_footprint[1]),
-    .early_footprint_parity(early_footprint_parity[1]),
     .early_target(early_target[1]),
+    .early_rows(early_rows[1]),
+    .early_index_fold(early_index_fold[1]),
+    .early_tag_fold(early_tag_fold[1]),
     .late_handoff(late_handoff[1]),
     .late_footprint(late_footprint[1]),
     .late_target(late_target[1]),

@@ -33,8 +33,10 @@ module bpu_history
   // Handoffs from the lookups
   input  logic [1:0]                early_handoff,
   input  logic [1:0][1:0]           early_footprint,
-  input  logic [1:0]                early_footprint_parity,
   input  logic [1:0][47:2]          early_target,
+  input  logic [1:0][3:0][6:0]      early_rows,
+  input  logic [1:0][3:0][6:0]      early_index_fold,
+  input  logic [1:0][3:0][11:0]     early_tag_fold,
   input  logic [1:0]                late_handoff,
   input  logic [1:0][1:0]           late_footprint,
   input  logic [1:0][47:2]          late_target,
@@ -44,6 +46,8 @@ module bpu_history
   output logic [1:0][127:0]         segment_history,
   output logic [1:0][3:0][6:0]      segment_index_fold,
   output logic [1:0][3:0][11:0]     segment_tag_fold,
+  output logic [1:0][3:0][6:0]      shifted_index_fold,
+  output logic [1:0][3:0][11:0]     shifted_tag_fold,
 
   // Segment start
   output logic [1:0]                load_valid,
@@ -86,11 +90,6 @@ module bpu_history
   logic [3:0][6:0]           restart_rows;
 
   logic [1:0][127:0]         shifted_history;
-  logic [1:0][3:0][6:0]      shifted_index_fold;
-  logic [1:0][3:0][11:0]     shifted_tag_fold;
-  logic [1:0][3:0][6:0]      early_index_fold;
-  logic [1:0][3:0][11:0]     early_tag_fold;
-  logic [1:0][3:0][6:0]      early_rows;
   logic [1:0][3:0][6:0]      late_index_fold;
   logic [1:0][3:0][11:0]     late_tag_fold;
   logic [1:0][3:0][6:0]      late_rows;
@@ -214,7 +213,7 @@ module bpu_history
   end
 
   // Fold each stream's history as a taken branch would leave it
-  // Only the footprint bits depend on the branch, so they are added to the low fold bits late.
+  // Only the footprint bits depend on the branch, so they are added to the low fold bits at the handoff.
   // The folds are registered a cycle after the segment starts, which is before its first lookup reaches L1.
   // The register also keeps synthesis from merging the fold trees with the late footprint XOR.
   for (genvar s = 0; s < 2; s++) begin : g_shift
@@ -226,9 +225,6 @@ module bpu_history
         shifted_tag_fold[s][k] <= tag_fold(shifted_history[s], history_bits(k));
       end
 
-      assign early_index_fold[s][k] = shifted_index_fold[s][k] ^ {5'd0, early_footprint[s]};
-      assign early_tag_fold[s][k] = shifted_tag_fold[s][k] ^ {9'd0, early_footprint[s][1], early_footprint_parity[s], early_footprint[s][0]};
-      assign early_rows[s][k] = row_hash(early_target[s][19:6], early_index_fold[s][k]);
       assign late_index_fold[s][k] = shifted_index_fold[s][k] ^ {5'd0, late_footprint[s]};
       assign late_tag_fold[s][k] = shifted_tag_fold[s][k] ^ {10'd0, late_footprint[s]} ^ {9'd0, late_footprint[s], 1'b0};
       assign late_rows[s][k] = row_hash(late_target[s][19:6], late_index_fold[s][k]);

@@ -16,6 +16,8 @@ module bpu_lookup
   // Segment being predicted
   input  logic [3:0][6:0]       segment_index_fold,
   input  logic [3:0][11:0]      segment_tag_fold,
+  input  logic [3:0][6:0]       shifted_index_fold,
+  input  logic [3:0][11:0]      shifted_tag_fold,
 
   // Segment start
   input  logic                  load_valid,
@@ -44,8 +46,10 @@ module bpu_lookup
   // Handoff to the other stream
   output logic                  early_handoff,
   output logic [1:0]            early_footprint,
-  output logic                  early_footprint_parity,
   output logic [47:2]           early_target,
+  output logic [3:0][6:0]       early_rows,
+  output logic [3:0][6:0]       early_index_fold,
+  output logic [3:0][11:0]      early_tag_fold,
   output logic                  late_handoff,
   output logic [1:0]            late_footprint,
   output logic [47:2]           late_target,
@@ -85,6 +89,9 @@ module bpu_lookup
   logic [1:0]            btb_hit;
   logic                  second_first;
   logic [1:0][1:0]       way_footprint;
+  logic [1:0][3:0][6:0]  way_index_fold;
+  logic [1:0][3:0][11:0] way_tag_fold;
+  logic [1:0][3:0][6:0]  way_rows;
   logic [17:0]           early_offset;
   logic [3:0][31:0]      tag_half;
   logic [3:0][1:0]       direction_hit;
@@ -192,6 +199,12 @@ module bpu_lookup
     assign btb_way[w] = btb_row[32 * w +: 32];
     assign btb_hit[w] = l1_enable && btb_way[w][31] && (btb_way[w][25:18] == l1_pc[22:15]) && (btb_way[w][28:26] >= l1_pc[4:2]);
     assign way_footprint[w] = btb_way[w][27:26] ^ l1_pc[6:5];
+
+    for (genvar k = 0; k < 4; k++) begin : g_fold
+      assign way_index_fold[w][k] = shifted_index_fold[k] ^ {5'd0, way_footprint[w]};
+      assign way_tag_fold[w][k] = shifted_tag_fold[k] ^ {9'd0, way_footprint[w][1], ^way_footprint[w], way_footprint[w][0]};
+      assign way_rows[w][k] = row_hash(btb_way[w][17:4], way_index_fold[w][k]);
+    end
   end
 
   // Pick the first hit in slot order, way 0 first on a tie
@@ -199,11 +212,14 @@ module bpu_lookup
   assign early_offset = second_first ? btb_way[1][17:0] : btb_way[0][17:0];
 
   // Hand the first hit's target to the other stream before its direction is known
-  // The footprint is formed for both ways beside the tag compare, to keep the XOR off the handoff path.
+  // The target's folds and rows are formed for both ways beside the tag compare, so that only the way select
+  // is left on the handoff path after the compare.
   assign early_handoff = l1_valid && (btb_hit != 2'b00) && !own_taken && !cancel;
   assign early_target = {l1_pc[47:20], early_offset};
   assign early_footprint = second_first ? way_footprint[1] : way_footprint[0];
-  assign early_footprint_parity = second_first ? ^way_footprint[1] : ^way_footprint[0];
+  assign early_rows = second_first ? way_rows[1] : way_rows[0];
+  assign early_index_fold = second_first ? way_index_fold[1] : way_index_fold[0];
+  assign early_tag_fold = second_first ? way_tag_fold[1] : way_tag_fold[0];
 
   // Compare the tagged entries of both ways
   for (genvar k = 0; k < 4; k++) begin : g_tagged

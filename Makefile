@@ -1,0 +1,128 @@
+# Spoonsful-BPU build
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+NUM_CORES = 8
+FLOW_DIR = build/flow
+RESULTS = $(FLOW_DIR)/results/asap7/bpu/base
+STAMPS = $(FLOW_DIR)/stamps
+MACRO_LIBS = $(FLOW_DIR)/macro_lib/fakeram_256x64.lib $(FLOW_DIR)/macro_lib/fakeregfile_128x64.lib
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+SIGNOFF_CONFIG = signoff/bpu.toml
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	SKIP_REPORT_METRICS=1
+
+# ==============================================================================
+# Flow: synthesis, floorplan, global placement
+# ==============================================================================
+
+.PHONY: synth floorplan place early check-floorplan check-floorplan-cases bumps timing-modes
+
+# Redo a stage when the content of its inputs changes: the recipe removes the
+# stage's results, and the flow's own timestamps redo everything after it.
+define redo_on_change
+	@mkdir -p $(STAMPS)
+	@md5sum $(2) < /dev/null > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).md5; then \
+		rm $(STAMPS)/$(1).new; \
+	else \
+		echo "$(1): inputs changed, redoing from this stage"; \
+		rm -f $(3); \
+		mv $(STAMPS)/$(1).new $(STAMPS)/$(1).md5; \
+	fi
+endef
+
+$(MACRO_LIBS): scripts/strip_macro_power.py
+	python3 scripts/strip_macro_power.py --out $(FLOW_DIR)/macro_lib \
+		$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+		$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+synth: $(MACRO_LIBS)
+	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
+	$(call redo_on_change,rtl,$(RTL_FILES),$(RESULTS)/1_*)
+	$(call redo_on_change,constraints,flow/sdc/*.sdc,$(RESULTS)/1_synth.*)
+	$(ORFS) synth
+
+floorplan: synth
+	$(call redo_on_change,floorplan,flow/config.mk flow/scan_swap.tcl,$(RESULTS)/2_*)
+	$(call redo_on_change,grid,flow/pdn_check.tcl,$(RESULTS)/2_4_* $(RESULTS)/2_floorplan.*)
+	$(ORFS) floorplan
+
+place: floorplan
+	$(call redo_on_change,place,flow/scan_stitch.tcl scripts/scan_order.py,$(RESULTS)/3_3_*)
+	$(ORFS) 3_3_place_gp
+
+# Bump feed points for the power grid's sign-off
+bumps: $(FLOW_DIR)/bump_sources.toml
+
+$(FLOW_DIR)/bump_sources.toml: scripts/bump_sources.py $(RESULTS)/2_floorplan.odb
+	python3 scripts/bump_sources.py $(RESULTS)/2_floorplan.odb > $@
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
+		--config flow/config.mk --save $(FLOW_DIR)/floorplan_facts.json
+
+# Show the floorplan check passing on a good case and failing on each bad one
+FLOORPLAN_CASES = tests/cases/floorplan
+check-floorplan-cases:
+	python3 scripts/check_floorplan.py --facts $(FLOORPLAN_CASES)/good.json --config flow/config.mk
+	@for case in $(filter-out %/good.json,$(wildcard $(FLOORPLAN_CASES)/*.json)); do \
+		if python3 scripts/check_floorplan.py --facts $$case --config flow/config.mk > /dev/null; then \
+			echo "check-floorplan-cases: $$case passed, but should fail"; exit 1; \
+		fi; \
+		echo "check-floorplan-cases: $$case fails as it should"; \
+	done
+	@if python3 scripts/check_floorplan.py --facts $(FLOORPLAN_CASES)/good.json \
+		--config $(FLOORPLAN_CASES)/config_m9.mk > /dev/null; then \
+		echo "check-floorplan-cases: config_m9.mk passed, but should fail"; exit 1; \
+	fi
+	@echo "check-floorplan-cases: config_m9.mk fails as it should"
+
+# Setup and hold of each mode on the placed database, wires estimated from placement
+timing-modes:
+	@for mode in func shift mbist; do \
+		echo "timing-modes: $$mode"; \
+		$(ORFS) BPU_MODE=$$mode BPU_TIMING_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb \
+			run RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl > $(FLOW_DIR)/timing_$$mode.log 2>&1 || exit 1; \
+		grep -E "^(mode|worst slack|tns)" $(FLOW_DIR)/timing_$$mode.log || exit 1; \
+	done
+
+# Layout picture of the placed design, committed under runs/
+LAYOUT_ODB ?= $(RESULTS)/3_5_place_dp.odb
+layout-png:
+	BPU_LAYOUT_ODB=$(LAYOUT_ODB) BPU_LAYOUT_TSV=$(FLOW_DIR)/layout.tsv \
+		openroad -no_init -exit flow/layout_dump.tcl > $(FLOW_DIR)/layout_dump.log
+	klayout -zz -r scripts/layout_png.py -rd tsv=$(FLOW_DIR)/layout.tsv -rd png=runs/layout_place.png
+
+# ==============================================================================
+# Verification and continuous integration
+# ==============================================================================
+
+include verify.mk
+
+.PHONY: ci ci-function ci-flow layout-png
+
+# The README's test command: function checks and the flow through placement, side by side
+ci:
+	$(MAKE) model-test vectors-check check-floorplan-cases
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants --out build/signoff/ci_function
+
+ci-flow:
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan

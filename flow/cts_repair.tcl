@@ -1,0 +1,10 @@
+# Timing repair after the clock tree
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(BPU_SDC_DIR)/func.sdc
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
