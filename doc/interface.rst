@@ -664,8 +664,8 @@ ends with busy low and done high. The start and the status cross between ``tck``
 ``clk`` through synchronizers. March C- leaves every macro at zero, so prediction can
 start after a run without a walk, but the back end must not present lookups or
 updates while MBIST runs: the macros are not available to the core then, and fetch
-valid and ``be_upd_ready`` stay low. Blocks already in the queues are kept and are
-presented again when the run ends.
+valid and ``be_upd_ready`` are low from the cycle after the run starts until it ends.
+Blocks already in the queues are kept and are presented again when the run ends.
 
 Resets
 ------
@@ -706,3 +706,22 @@ With no conflict, a taken lookup on one stream is followed by the other stream's
 first lookup of the next segment within 4 cycles, and with empty queues and fetch
 ready on both streams that distance is seen between the two streams' blocks at the
 ports. The block can deliver one block on each stream in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event in cycle ``n``
+     - First effect at the ports
+   * - taken lookup on one stream, queues empty and fetch ready
+     - the next segment's first block on the other stream 2 cycles after the taken
+       block, 4 at most with one lost arbitration
+   * - redirect
+     - first block of the new path presented in cycle ``n + 7``
+   * - last cycle of a held start redirect
+     - first block presented 7 cycles later
+   * - update taken
+     - table writes issued in ``n + 5`` (later while a BTB bank is busy, by at most 8
+       cycles), entries retired in ``n + 6``
+
+These latencies are those of the current design, given so that a testbench can bound
+its waits. Only the handoff bound is a requirement.

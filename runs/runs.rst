@@ -1,0 +1,64 @@
+Runs
+====
+
+Every run that reached a stage, newest first. WNS and TNS are setup at the slow corner
+in the func mode, hold is the worst hold slack, area is the standard-cell area without
+macros. Figures at placement use ideal clocks and wires estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - abd6275
+     - clock tree (trial)
+     - -82
+     - -2,000
+     - -386
+     - not routed
+     - not routed
+     - not read
+     - ``cts_trial.rst``
+   * - abd6275
+     - global placement
+     - -1.6
+     - -3.1
+     - -11.2
+     - not routed
+     - not routed
+     - 8,884 (with taps)
+     - ``placement.rst``
+   * - abd6275
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 7,782
+     - ``first_synthesis.rst``
+   * - 098ac5f
+     - global placement
+     - -69.3
+     - -1,132
+     - -10.4
+     - not routed
+     - not routed
+     - not read
+     - ``first_synthesis.rst``
+   * - 098ac5f
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,980
+     - ``first_synthesis.rst``

@@ -1,0 +1,70 @@
+# Spoonsful-BPU
+
+Spoonsful-BPU is the dual-stream branch predictor of a wide CPU front end, one in each core of a 48-core server
+processor. The block `bpu` predicts up to two 32-byte fetch blocks per cycle for two decode clusters that take
+alternate code segments. It holds a 2,048-branch BTB, a bimodal base table and four tagged direction tables in 14
+SRAM macros, two fetch-target queues, full scan, March C- memory BIST through an IEEE 1149.1 TAP, and an AXI4-Lite
+control port. It is built in ASAP7 for 937.5 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+![Placed layout, coloured by unit](runs/layout_place.png)
+
+Placed layout at global placement (commit abd6275, `runs/placement.rst`): the 14 macros in one row on the south
+edge, the queues (blue) along the north edge, the lookup pipelines (orange), the history (green), the arbiter (red)
+and the update unit (purple) at mid-length, and the test and control units (pink) at the west edge.
+
+The design is **not signed off**. It has been taken through global placement; the clock tree, routing and the full
+sign-off run are still open.
+
+## Targets
+
+| Target | Specification | Measured | Commit and run |
+|---|---|---|---|
+| Core clock, func mode | 1.0667 ns, no negative slack | setup -1.6 ps, TNS -3.1 ps, hold -11.2 ps (ideal clocks) | abd6275, `runs/placement.rst` |
+| MBIST mode | 1.0667 ns | same paths as func: -1.6 ps | abd6275, `runs/placement.rst` |
+| Scan shift | 10 ns on every tree | setup met, hold -11.2 ps (ideal clocks) | abd6275, `runs/placement.rst` |
+| Clock tree | all modes closed after the tree | func -82 ps, hold -386 ps after a trial tree | abd6275, `runs/cts_trial.rst` |
+| Port budgets and uncertainty | fe 430, be 530, AXI 960 ps, TAP 8 ns; 32/8 ps | `signoff --early`: sdc, constrained, exceptions pass | abd6275, placed database |
+| Peak delivery | 200 blocks per 100 cycles | 200 | 2dc3f0e, bench `+test=workload` |
+| Handoff | 4 cycles or less | 2 (3 with a conflict) | 2dc3f0e, bench `+test=workload` |
+| Sustained delivery | recorded | 66.1 blocks per 100 cycles | 2dc3f0e, bench `+test=workload` |
+| Size | about 50,000 placed cells | 60,857 synthesized, 61,078 placed (taps aside) at `FTQ_DEPTH` 12 | abd6275, `runs/first_synthesis.rst` |
+| Utilization | 53% at the end of the flow | 49.8% at global placement | abd6275, `runs/placement.rst` |
+| SLVT share | 28% of cells or less | 14.0% of synthesized cells | abd6275, synthesis |
+| Scan chains | 12, within 8 flops, hops of 30 um or less | 982 to 984 flops, longest hop 26.7 um, 76 lockup latches | abd6275, `runs/placement.rst` |
+| Hold buffers | under 10% of cell area | not measured: hold is not closed | |
+| IR drop | 2.4% per rail at the MBIST power | not run | |
+| MBIST | March C- passes on all 14 macros through the TAP | passes on the RTL; not yet on a netlist | 2dc3f0e, bench `+test=mbist` |
+
+Timing figures rest on the macros' typical-only Liberty view and are estimates.
+
+## What is closed and what is open
+
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the
+reference model and its vectors, the RTL of every unit at full size, a self-checking testbench of twelve runs that
+passes under sign-off, constraints for the three modes that pass `signoff --early`, and the flow through global
+placement on the designed floorplan with 12 stitched scan chains.
+
+Open, in `signoff/pending` where sign-off judges them:
+- the mutation check (`signoff run --only mutants`) on the current bench;
+- the clock tree: the gated queue branches are not balanced, and hold repair runs out (`runs/cts_trial.rst`);
+- routing, antennas, fill, GDS, DRC and LVS, power and IR drop, gate-level simulation, equivalence, crossings and
+  the full timing run in every mode and corner;
+- the project's own scripts for hold-buffer area and the SLVT share on the final netlist, the scan shift
+  simulation and the four-state reset simulation.
+
+## Using the repository
+
+The tools are those of the machine: the `signoff` command (the sign-off, which this project configures in
+`signoff/` and never wraps), OpenROAD-flow-scripts with its asap7 platform, OpenROAD, Yosys with `read_slang`,
+Verilator, KLayout, Python 3 with pytest, and `bc`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model tests, vector check, floorplan check cases, then the sign-off function checks (lock, design, bench, mutants) beside the flow through global placement, `signoff --early` on the placed database and the floorplan and scan check |
+| `make bench` | `signoff run --only lock,design,bench` |
+| `make vectors` | regenerates `tests/cases/*.vec` from the reference model |
+| `make synth`, `make floorplan`, `make place` | the flow stages; a stage is redone when the content of its inputs changes |
+| `make early`, `make check-floorplan`, `make timing-modes` | checks of the placed database |
+| `make layout-png` | redraws `runs/layout_place.png` |
+
+`build/` holds every generated file and is not committed.
