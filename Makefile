@@ -116,13 +116,60 @@ include verify.mk
 
 # The README's test command: function checks and the flow through placement, side by side
 ci:
-	$(MAKE) model-test vectors-check check-floorplan-cases
+	$(MAKE) model-test vectors-check check-floorplan-cases check-cells-cases xcheck xcheck-cases
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-flow:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-cells
+
+# ==============================================================================
+# Reset X check and cell mix check
+# ==============================================================================
+
+.PHONY: xcheck xcheck-cases check-cells check-cells-cases
+
+# Four-state reset simulation of the RTL
+xcheck:
+	tests/xcheck/run_xcheck.sh
+
+# Show the reset X check failing on copies of the RTL with one flop left without reset
+XCHECK_CASES = $(wildcard tests/cases/xcheck/*.patch)
+xcheck-cases:
+	$(if $(XCHECK_CASES),,$(error no patches in tests/cases/xcheck))
+	tests/xcheck/run_xcheck.sh
+	@for case in $(XCHECK_CASES); do \
+		tests/xcheck/run_xcheck.sh --patch $$case; status=$$?; \
+		if [ $$status -eq 0 ]; then echo "xcheck-cases: $$case passed, but should fail"; exit 1; fi; \
+		if [ $$status -ne 1 ]; then echo "xcheck-cases: $$case could not run"; exit 1; fi; \
+		echo "xcheck-cases: $$case fails as it should"; \
+	done
+
+# Threshold voltage mix, hold buffer area and utilization of a placed or final database
+CELLS_ODB ?= $(RESULTS)/3_3_place_gp.odb
+CELLS_FLAGS ?=
+check-cells:
+	python3 scripts/check_cells.py --odb $(CELLS_ODB) --save $(FLOW_DIR)/cell_facts.json $(CELLS_FLAGS)
+
+# Show the cell mix check passing on a good case and failing on each bad one
+CELLS_CASES = tests/cases/cells
+check-cells-cases:
+	@mkdir -p build/check_cells
+	python3 scripts/check_cells.py --facts $(CELLS_CASES)/good.json --check-utilization
+	@for case in slvt_share:"slvt share" hold_share:"hold buffer share" utilization:"utilization"; do \
+		file=$(CELLS_CASES)/$${case%%:*}.json; target=$${case#*:}; \
+		python3 scripts/check_cells.py --facts $$file --check-utilization > build/check_cells/case.log; status=$$?; \
+		if [ $$status -ne 1 ] || ! grep -q "^FAIL $$target:" build/check_cells/case.log; then \
+			cat build/check_cells/case.log; echo "check-cells-cases: $$file does not fail on $$target"; exit 1; \
+		fi; \
+		echo "check-cells-cases: $$file fails on $$target as it should"; \
+	done
+	@if python3 scripts/check_cells.py --facts $(CELLS_CASES)/truncated.json > /dev/null; then \
+		echo "check-cells-cases: truncated.json passed, but should fail"; exit 1; \
+	fi
+	@echo "check-cells-cases: truncated.json fails as it should"

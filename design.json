@@ -40,16 +40,16 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=mbist_fail +stuck_macro=u_t3_bank1 +stuck_bit=37 +stuck_value=1",
+      "+test=mbist_fail +stuck_macro=u_ +stuck_bit=37 +stuck_value=1",
       "+test=conflict",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=1 +passes=2",
+      "+test=tagged",
       "+test=redirect",
       "+test=update",
-      "+test=straight",
       "+test=resets",
       "+test=csr",
-      "+test=tap"
+      "+test=tap",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,7 +13,12 @@ vectors:
 vectors-check:
 	rm -rf build/vectors_check
 	$(PYTHON) model/gen_vectors.py --out build/vectors_check
-	diff -r -x '*.bad' tests/cases build/vectors_check --exclude=floorplan --exclude='*.tcl' --brief
+	@for file in build/vectors_check/*.vec; do \
+		cmp -s $$file tests/cases/$$(basename $$file) || { echo "vectors-check: $$(basename $$file) differs"; exit 1; }; \
+	done
+	@for file in tests/cases/*.vec; do \
+		test -f build/vectors_check/$$(basename $$file) || { echo "vectors-check: $$file is not generated"; exit 1; }; \
+	done
 	@echo "vectors-check: committed vectors match the generator"
 
 # Run the model's own unit tests

@@ -34,6 +34,15 @@ def pattern(text):
     return lambda count, machine: text[count % len(text)] == "T"
 
 
+def noise(seed, length):
+    state = seed
+    text = ""
+    for _ in range(length):
+        state = (state * 1103515245 + 12345) & 0x7FFFFFFF
+        text += "T" if (state >> 16) & 1 else "N"
+    return text
+
+
 def taken_on(*counts):
     chosen = set(counts)
     return lambda count, machine: count in chosen
@@ -75,6 +84,7 @@ class Machine:
         self.pc = pc
         self.counts = Counter()
         self.last = {}
+        self.taken = 0
 
     def execute(self, pc):
         branch = self.program.branches[pc]
@@ -82,6 +92,7 @@ class Machine:
         taken = branch.kind != CONDITIONAL or bool(branch.outcome(count, self))
         self.counts[pc] += 1
         self.last[pc] = taken
+        self.taken += taken
         return taken
 
 
@@ -800,6 +811,172 @@ def csr_vectors(depth):
     return script
 
 
+# Tagged tables after a start, and walks over trained rows
+
+CLIMB_ORIGIN = 0x97000
+MIXED_ORIGIN = 0xB4000
+POSITIONS_ORIGIN = 0xD7008
+LATE_ORIGIN = 0xE8000
+LATE_ROUNDS = 40
+LOOP_TRIPS = (20, 36, 24, 44, 45)
+
+
+def climb_program(origin):
+    program = Program(origin)
+    at = program.at
+
+    # Every taken branch has footprint 0, so the history stays at its start value
+    program.add(at(0, 4), CONDITIONAL, at(1, 0), taken_on(0, 2, 8))
+    program.add(at(11, 7), JUMP, at(0, 0))
+    return program
+
+
+def mixed_program(origin):
+    program = Program(origin)
+    at = program.at
+
+    # Two conditionals of one block take both BTB ways
+    program.add(at(0, 2), CONDITIONAL, at(3, 1), pattern(noise(1, 23)))
+    program.add(at(0, 6), CONDITIONAL, at(5, 1), pattern(noise(2, 29)))
+    program.add(at(1, 3), JUMP, at(3, 0))
+    program.add(at(3, 1), CONDITIONAL, at(1032, 0), pattern(noise(3, 31)))
+    program.add(at(4, 4), CONDITIONAL, at(1032, 2), follows(at(0, 2)))
+    program.add(at(5, 5), CONDITIONAL, at(0, 0), pattern(noise(4, 19)))
+    program.add(at(6, 0), JUMP, at(1032, 1))
+
+    # Loops whose exits need 20 to 45 footprints of history, in both tagged banks and both ways.
+    # A jump in a block 1024 blocks away takes way 0 of the first, third and fifth loop's BTB row first.
+    trips = iter(LOOP_TRIPS)
+    program.add(at(1032, 6), JUMP, at(8, 0))
+    program.add(at(8, 3), CONDITIONAL, at(8, 0), loop(next(trips)))
+    program.add(at(9, 5), CONDITIONAL, at(9, 0), loop(next(trips)))
+    program.add(at(10, 1), JUMP, at(1037, 0))
+    program.add(at(1037, 2), JUMP, at(13, 0))
+    program.add(at(13, 6), CONDITIONAL, at(13, 0), loop(next(trips)))
+    program.add(at(14, 4), CONDITIONAL, at(14, 0), loop(next(trips)))
+    program.add(at(15, 7), JUMP, at(1041, 0))
+    program.add(at(1041, 4), JUMP, at(17, 0))
+    program.add(at(17, 2), CONDITIONAL, at(17, 0), loop(next(trips)))
+
+    # Jumps in BTB rows 0 and 255 and base rows 0 and 127 of every bank, for the walk checks
+    program.add(at(18, 3), JUMP, at(0x3FC, 1))
+    program.add(at(0x3FC, 5), JUMP, at(0x3FD, 0))
+    program.add(at(0x3FD, 2), JUMP, at(0x3FE, 3))
+    program.add(at(0x3FE, 7), JUMP, at(0x3FF, 0))
+    program.add(at(0x3FF, 4), JUMP, at(0x401, 2))
+    program.add(at(0x401, 6), JUMP, at(0x402, 0))
+    program.add(at(0x402, 1), JUMP, at(0x403, 5))
+    program.add(at(0x403, 6), JUMP, at(0, 2))
+    return program
+
+
+def positions_program(origin):
+    program = Program(origin)
+    at = program.at
+
+    # In each of eight blocks, one for each base counter position, a conditional takes BTB way 0 and then
+    # mostly falls through, so its base counter drops below 4. A second conditional of the block is taken
+    # first on the fourth pass and so takes way 1, which sets only its own counter to 4.
+    for block in range(8):
+        program.add(at(block, 1), CONDITIONAL, at(block + 1, 0), taken_on(0))
+        program.add(at(block, 5), CONDITIONAL, at(block + 1, 2), taken_on(3))
+    program.add(at(8, 6), JUMP, at(0, 0))
+    return program
+
+
+def late_program(origin):
+    program = Program(origin)
+    at = program.at
+
+    # Two paths to the block of the last conditional leave the same history. On the first the segment is
+    # handed over late, by a jump behind a conditional that falls through after its first pass. On the second
+    # it is handed over early, by a lone jump with the same footprint.
+    program.add(at(0, 3), CONDITIONAL, at(2, 0), pattern(noise(7, 29)))
+    program.add(at(1, 2), JUMP, at(8, 0))
+    program.add(at(2, 2), CONDITIONAL, at(6, 0), taken_on(0))
+    program.add(at(2, 6), JUMP, at(4, 0))
+    program.add(at(8, 4), JUMP, at(4, 0))
+    program.add(at(4, 2), CONDITIONAL, at(6, 1), pattern(noise(8, 31)))
+    program.add(at(5, 0), JUMP, at(6, 0))
+    program.add(at(6, 7), JUMP, at(0, 0))
+    return program
+
+
+class StartWatch(BackEnd):
+    # T4's 64 footprints still hold part of the start history until the 64th taken branch
+    EARLY_TAKEN = 63
+
+    def compare(self, entry):
+        if self.machine.taken <= self.EARLY_TAKEN:
+            for way in entry.lookup.ways:
+                if way.hit and way.kind == CONDITIONAL and way.provider == 4:
+                    self.script.coverage["t4 predictions early after a start"] += 1
+        return super().compare(entry)
+
+
+def run_rounds(script, program, stream, rounds):
+    closing = program.at(0x403, 6)
+    back_end = BackEnd(script, program, program.at(0, 0), stream=stream)
+    back_end.begin()
+    back_end.train_until(lambda engine: engine.machine.counts[closing] >= rounds)
+    back_end.drain()
+
+
+def flush(script):
+    script.quiet()
+    script.note("flush")
+    script.csr_write(0, 3)
+    script.wait(16)
+
+
+def tagged_vectors(depth):
+    script = Script("tagged", depth)
+
+    # A branch climbs to T4 early after a start, twice, the second time after a flush
+    program = climb_program(CLIMB_ORIGIN)
+    climb = program.at(0, 4)
+    for round_number in range(2):
+        if round_number:
+            flush(script)
+        back_end = StartWatch(script, program, program.at(0, 0), stream=round_number)
+        back_end.begin()
+        back_end.train_until(lambda engine: engine.machine.counts[climb] >= 20)
+        back_end.drain()
+
+    # Long histories in every table
+    program = mixed_program(MIXED_ORIGIN)
+    flush(script)
+    run_rounds(script, program, 0, 24)
+
+    # The same program after a flush and after a core reset predicts as on empty tables
+    flush(script)
+    run_rounds(script, program, 1, 3)
+    script.quiet()
+    script.note("core reset over trained tables")
+    script.core_reset()
+    run_rounds(script, program, 0, 3)
+
+    # Base counters of way 0 across an allocation into way 1 of the same row
+    flush(script)
+    program = positions_program(POSITIONS_ORIGIN)
+    back_end = BackEnd(script, program, program.at(0, 0))
+    back_end.begin()
+    back_end.train_until(lambda engine: engine.machine.counts[program.at(8, 6)] >= 8)
+    back_end.drain()
+
+    # Segments handed over late and early into one history
+    flush(script)
+    program = late_program(LATE_ORIGIN)
+    back_end = BackEnd(script, program, program.at(0, 0))
+    back_end.begin()
+    back_end.train_until(lambda engine: engine.machine.counts[program.at(6, 7)] >= LATE_ROUNDS)
+    back_end.drain()
+    script.finish()
+    script.required = ["allocate t3", "allocate t4", "conditional from t3", "conditional from t4", "btb allocate way 1",
+                       "t4 predictions early after a start"]
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vector files.")
     parser.add_argument("--depth", type=int, default=None)
@@ -817,6 +994,7 @@ def main():
         "backpressure": backpressure_vectors,
         "resets": resets_vectors,
         "csr": csr_vectors,
+        "tagged": tagged_vectors,
     }
     names = arguments.names or list(builders)
     arguments.out.mkdir(parents=True, exist_ok=True)

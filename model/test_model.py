@@ -399,6 +399,68 @@ def test_reset_clears_tables_and_waits_for_start():
     assert not any(any(row) for row in model.btb)
 
 
+# Generator programs
+
+def test_noise_pattern_is_fixed_and_mixed():
+    from gen_vectors import noise
+    text = noise(3, 31)
+    assert text == noise(3, 31) and len(text) == 31
+    assert set(text) == {"T", "N"}
+    assert noise(3, 31) != noise(4, 31)
+
+
+def test_climb_program_leaves_the_history_at_zero():
+    from gen_vectors import CLIMB_ORIGIN, climb_program
+    program = climb_program(CLIMB_ORIGIN)
+    for pc in program.branches:
+        assert footprint(pc >> 3, pc & 7) == 0, hex(pc)
+
+
+def test_mixed_program_trains_the_edge_rows_of_every_bank():
+    from gen_vectors import MIXED_ORIGIN, mixed_program
+    program = mixed_program(MIXED_ORIGIN)
+    blocks = {pc >> 3 for pc in program.branches}
+    btb = {(btb_bank(block), btb_row(block)) for block in blocks}
+    assert {(bank, row) for bank in range(4) for row in (0x00, 0xFF)} <= btb
+    assert {0x00, 0x7F} <= {base_row(block) for block in blocks}
+
+    # Two conditionals share one block, so both BTB ways hold a branch
+    assert any(len(program.in_block(block, 0)) == 2 for block in blocks)
+
+
+def test_positions_program_covers_every_base_counter_position():
+    from gen_vectors import POSITIONS_ORIGIN, positions_program
+    program = positions_program(POSITIONS_ORIGIN)
+    blocks = [block for block in {pc >> 3 for pc in program.branches} if len(program.in_block(block, 0)) == 2]
+    assert sorted(block & 7 for block in blocks) == list(range(8))
+    assert len({base_row(block) for block in blocks}) == 1
+
+
+def test_late_program_paths_leave_one_history():
+    from gen_vectors import LATE_ORIGIN, late_program
+    program = late_program(LATE_ORIGIN)
+    at = program.at
+
+    def print_of(pc):
+        return footprint(pc >> 3, pc & 7)
+
+    # The first conditional taken, or the jump of the block behind it, then the late or the early jump
+    assert print_of(at(0, 3)) == print_of(at(1, 2))
+    assert print_of(at(2, 6)) == print_of(at(8, 4))
+    assert program.branches[at(2, 6)].target == program.branches[at(8, 4)].target
+    assert program.in_block((LATE_ORIGIN + 2), 0) == [2, 6]
+
+
+def test_tagged_vectors_use_t4_early_after_a_start():
+    from gen_vectors import tagged_vectors
+    script = tagged_vectors(12)
+    script.render()
+    script.coverage.update(script.model.events)
+    assert script.coverage["t4 predictions early after a start"] > 0
+    assert script.coverage["conditional from t3"] > 0 and script.coverage["allocate t4"] > 0
+    assert script.coverage["btb allocate way 1"] > 0
+
+
 # Vector files replay on the model
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"

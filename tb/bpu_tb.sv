@@ -81,14 +81,16 @@ module bpu_tb;
   // Core clock and the divided configuration clock
   real period_ns = 1.0667;
   real half_ns = 0.53335;
+  bit  scan_capture = 1'b0;
 
+  // With test_mode high the cfg_clk and tck trees take clk, so the bench holds both ports low
   initial begin : core_clocks
     void'($value$plusargs("period_ns=%f", period_ns));
     half_ns = period_ns / 2.0;
     #(half_ns);
     forever begin
       clk = 1'b1;
-      cfg_clk = 1'b1;
+      cfg_clk = !scan_capture;
       #(half_ns);
       clk = 1'b0;
       #(half_ns);
@@ -103,8 +105,15 @@ module bpu_tb;
   // TAP clock, offset so that its edges drift against clk
   initial begin : tap_clock
     #(7.31);
-    forever #(10.0) tck = ~tck;
+    forever begin
+      #(10.0);
+      tck = !tck && !scan_capture;
+    end
   end
+
+  // Clocks that the AXI and TAP masters follow
+  wire axi_clock = scan_capture ? clk : cfg_clk;
+  wire tap_master_clock = scan_capture ? clk : tck;
 
   // Run bookkeeping
   string  test_name = "";
@@ -183,6 +192,12 @@ module bpu_tb;
     $timeformat(-9, 1, " ns", 10);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+
+    // Scan capture clocking: every tree on clk and scan_en low
+    if (test_name == "test_mode") begin
+      scan_capture = 1'b1;
+      test_mode = 1'b1;
+    end
     $display("run: test %s, clk period %0.4f ns", test_name, period_ns);
     case (test_name)
       "workload":     run_vectors("workload", 1'b1);
@@ -191,15 +206,22 @@ module bpu_tb;
         run_vectors("redirect", 1'b0);
         if (error_count == 0)
           run_redirect_unfetched();
+        if (error_count == 0)
+          run_redirect_sweep();
       end
-      "update":       run_vectors("update", 1'b0);
-      "straight":     run_vectors("straight", 1'b0);
+      "update": begin
+        run_vectors("update", 1'b0);
+        if (error_count == 0)
+          replay_after_reset("straight");
+      end
+      "tagged":       run_vectors("tagged", 1'b0);
       "backpressure": run_backpressure();
       "mbist":        run_mbist(1'b0);
       "mbist_fail":   run_mbist(1'b1);
       "resets":       run_resets();
       "csr":          run_csr();
       "tap":          run_tap();
+      "test_mode":    run_test_mode();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -11,9 +11,9 @@
   bit axi_reset_check = 1'b0;
   int axi_timeout = 400;
 
-  // Step to the middle of the next cfg_clk cycle, where the master drives and samples
+  // Step to the next falling edge of clk after a rising edge of the AXI clock, where the master drives and samples
   task automatic cfg_step();
-    @(posedge cfg_clk);
+    @(posedge axi_clock);
     @(negedge clk);
   endtask
 
@@ -133,8 +133,8 @@
   bit          bvalid_waiting = 1'b0;
   bit          rvalid_waiting = 1'b0;
 
-  // Sample after the master has driven, in the second half of the cfg_clk cycle
-  always @(posedge cfg_clk) begin
+  // Sample after the master has driven, before the next rising edge of clk
+  always @(posedge axi_clock) begin
     #(half_ns * 1.5);
     if (axi_reset_check) begin
       if ({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== 5'b0)
@@ -157,3 +157,13 @@
       held_rresp = axi_rresp;
     end
   end
+
+  // Every AXI output leaves a flop of the cfg_clk tree, so it changes only at a rising edge of that tree's clock
+  realtime axi_edge_time = -1.0;
+
+  always @(posedge axi_clock)
+    axi_edge_time = $realtime;
+
+  always @(axi_awready or axi_wready or axi_bvalid or axi_bresp or axi_arready or axi_rvalid or axi_rdata or axi_rresp)
+    if (monitor_on && $realtime != axi_edge_time)
+      fail("an AXI output changed away from a rising edge of its clock");

@@ -56,6 +56,7 @@
   // Walk length watch
   bit     walk_watch = 1'b0;
   longint walk_start_cycle = 0;
+  longint walk_end_cycle = -1;
   int     walk_min_cycles = 256;
   int     walk_max_cycles = 272;
 
@@ -437,6 +438,7 @@
       // Walk length after a reset or flush
       if (walk_watch && be_upd_ready === 1'b1 && !previous_upd_ready) begin
         walk_watch = 1'b0;
+        walk_end_cycle = cycle;
         expect_upd_ready_low = 1'b0;
         if (cycle - walk_start_cycle < walk_min_cycles || cycle - walk_start_cycle > walk_max_cycles)
           fail($sformatf("be_upd_ready rose %0d cycles after the reset or flush, expected %0d to %0d",

@@ -4,11 +4,14 @@
   localparam int READY_HOLD = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_BURSTS = 3;
+  localparam int READY_COUNT = 4;
 
   int          ready_mode = READY_ALWAYS;
   bit          ready_hold [2] = '{1'b0, 1'b0};
   longint      ready_release [2] = '{-1, -1};
   int          ready_style [2] = '{0, 0};
+  longint      ready_from [2] = '{0, 0};
+  int          ready_limit [2] = '{0, 0};
   logic [31:0] random_state = 32'h1;
 
   function automatic logic [31:0] next_random();
@@ -27,6 +30,8 @@
           value[s] = ready_hold[s] || (ready_release[s] >= 0 && cycle + 1 >= ready_release[s]);
         READY_BURSTS:
           value[s] = cycle % 160 >= 24;
+        READY_COUNT:
+          value[s] = cycle + 1 >= ready_from[s] && delivered_count[s] < ready_limit[s];
         READY_RANDOM: begin
           // Switch now and then between free running, choppy and mostly stalled fetch
           if (next_random() % 32 == 0)
@@ -226,12 +231,7 @@
 
   // Hold the core in reset, asynchronously at the port
   task automatic core_reset(input int hold_cycles, input bit redirect_in_reset);
-    stop_retire();
-    #(half_ns * 0.6);
-    rst_n = 1'b0;
-    core_in_reset = 1'b1;
-    hold_excused = 1'b1;
-    restart_at_cycle = cycle + 4;
+    core_reset_begin();
     for (int i = 1; i <= hold_cycles; i++) begin
       @(negedge clk);
 
@@ -246,11 +246,28 @@
       end
       if (i == hold_cycles - 3)
         be_redir_valid = 1'b0;
-      if (i == 4) begin
-        expect_upd_ready_low = 1'b1;
-        hold_excused = 1'b0;
-      end
+      if (i == 4)
+        core_reset_settled();
     end
+    core_reset_end();
+  endtask
+
+  task automatic core_reset_begin();
+    stop_retire();
+    #(half_ns * 0.6);
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    hold_excused = 1'b1;
+    restart_at_cycle = cycle + 4;
+  endtask
+
+  // Four cycles into the reset the outputs must be quiet
+  task automatic core_reset_settled();
+    expect_upd_ready_low = 1'b1;
+    hold_excused = 1'b0;
+  endtask
+
+  task automatic core_reset_end();
     be_redir_valid = 1'b0;
     rst_n = 1'b1;
     core_in_reset = 1'b0;
@@ -267,7 +284,7 @@
     while (walk_watch) begin
       @(negedge clk);
       waited++;
-      if (waited > 2000) begin
+      if (waited > 2000 + walk_max_cycles) begin
         fail("the table walk did not end");
         walk_watch = 1'b0;
       end
@@ -293,7 +310,7 @@
     // Hold trst_n for more than three tck periods
     repeat (64) @(negedge clk);
     trst_n = 1'b1;
-    @(posedge cfg_clk);
+    @(posedge axi_clock);
     @(negedge clk);
     axi_aresetn = 1'b1;
     axi_reset_check = 1'b0;

@@ -10,10 +10,10 @@
 
   // One tck cycle: drive on the falling edge, sample tdo at the rising edge
   task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    @(negedge tck);
+    @(negedge tap_master_clock);
     tms = tms_value;
     tdi = tdi_value;
-    @(posedge tck);
+    @(posedge tap_master_clock);
     tdo_value = tdo;
   endtask
 
@@ -52,9 +52,9 @@
     tap_steps(1'b0, 2);
     for (int i = 0; i < length; i++)
       tap_step(i == length - 1, data[i], shifted_out[i]);
-    @(negedge tck);
+    @(negedge tap_master_clock);
     tms = 1'b1;
-    @(posedge tck);
+    @(posedge tap_master_clock);
     update_dr_time = $realtime;
     tap_steps(1'b0, 1);
   endtask
@@ -119,8 +119,13 @@
     status = shifted[15:0];
   endtask
 
-  // tdo may change only on the falling edge of tck
+  // tdo may change only on the falling edge of the tck tree's clock
+  realtime tap_fall_time = -1.0;
+
+  always @(negedge tap_master_clock)
+    tap_fall_time = $realtime;
+
   always @(tdo) begin
-    if (monitor_on && trst_n && tck === 1'b1 && $realtime > 0)
-      fail("tdo changed while tck is high");
+    if (monitor_on && $realtime != tap_fall_time)
+      fail("tdo changed away from a falling edge of its clock");
   end

@@ -142,6 +142,7 @@
   task automatic run_mbist(input bit with_fault);
     string       stuck;
     logic [13:0] fail_mask;
+    logic [13:0] masks [$];
     fail_mask = '0;
     if (with_fault) begin
       if (!$value$plusargs("stuck_macro=%s", stuck) || stuck.len() == 0) begin
@@ -149,8 +150,8 @@
         return;
       end
       fail_mask = macro_mask(stuck);
-      if (fail_mask == 0 || fail_mask == 14'h3FFF) begin
-        fail($sformatf("+stuck_macro=%s must name some macros, not none or all", stuck));
+      if (fail_mask == 0) begin
+        fail($sformatf("+stuck_macro=%s names no macro", stuck));
         return;
       end
       $display("fault injected in macros matching %s, fail mask %h", stuck, fail_mask);
@@ -165,8 +166,13 @@
     mbist_run(14'h3FFF, fail_mask, 1'b1);
 
     if (with_fault) begin
-      // A run clears the flags, and a mask without the faulty macro passes
-      mbist_run(14'h3FFF & ~fail_mask, '0, 1'b0);
+      // Each run clears every flag, and a macro left out of the mask is neither tested nor flagged.
+      // Alternate halves leave out every macro once, after a run that flagged it.
+      masks = '{14'h1555, 14'h2AAA, 14'h000F, 14'h0030, 14'h3FC0};
+      masks.push_back(~fail_mask);
+      foreach (masks[i])
+        if (masks[i] != 14'h0)
+          mbist_run(masks[i], masks[i] & fail_mask, 1'b0);
     end else begin
       // Prediction can start after the run without a walk
       expect_straight(0, PC_A, ftq_depth, 7'd0, 0);
@@ -175,6 +181,43 @@
       wait_quiet(40, 2000);
     end
     check_lists_consumed();
+  endtask
+
+  // Idle the core with a flush, then flush again while an MBIST run goes on: the walk must still come
+  task automatic flush_during_mbist();
+    stop_retire();
+    ready_mode = READY_ALWAYS;
+    wait_quiet(40, 2000);
+    checker_restart(1'b1);
+    flush_core(320);
+    wait_walk();
+    tap_logic_reset();
+    tap_steps(1'b0, 1);
+    mbist_start_accepted("on an idle core");
+    flush_core(4000);
+    wait_walk();
+    expect_straight(1, PC_E, ftq_depth, 7'd0, 0);
+    drive_start(1'b1, PC_E);
+    wait_matched(1, ftq_depth, 3000);
+    wait_quiet(40, 2000);
+    check_lists_consumed();
+    $display("resets: flush during an MBIST run followed by a walk at cycle %0d", cycle);
+  endtask
+
+  // Write FLUSH on a core whose fetch has taken every block, and expect the walk to end within a bound
+  task automatic flush_core(input int walk_max);
+    walk_start_cycle = cycle + 1;
+    walk_min_cycles = 256;
+    walk_max_cycles = walk_max;
+    walk_watch = 1'b1;
+    hold_excused = 1'b1;
+    reg_write(ADDR_CTRL, 32'h3);
+    repeat (8) @(negedge clk);
+    checker_restart(1'b0);
+    start_pending = 1'b1;
+    start_seen = 1'b0;
+    expect_upd_ready_low = 1'b1;
+    hold_excused = 1'b0;
   endtask
 
   // AXI read and write presented in one cycle; returns the read data
@@ -246,11 +289,93 @@
     axi_busy = 1'b0;
   endtask
 
+  // Write CTRL to 0 and hold its response, present the data of a second write of 1 meanwhile, then take the
+  // response and give the second write's address. The slave handles one write at a time, so it may hold the
+  // early data off, but both writes must land.
+  task automatic axi_write_data_early();
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    int steps;
+    axi_claim();
+    cfg_step();
+    axi_awaddr = ADDR_CTRL;
+    axi_wdata = 32'h0;
+    axi_wstrb = 4'hf;
+    axi_bready = 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    steps = 0;
+    while (!(address_done && data_done && axi_bvalid === 1'b1) && steps < 50) begin
+      bit address_fire;
+      bit data_fire;
+      axi_awvalid = !address_done;
+      axi_wvalid = !data_done;
+      address_fire = axi_awvalid && axi_awready === 1'b1;
+      data_fire = axi_wvalid && axi_wready === 1'b1;
+      cfg_step();
+      address_done |= address_fire;
+      data_done |= data_fire;
+      steps++;
+    end
+    axi_awvalid = 1'b0;
+    expect_equal("first write response held", axi_bvalid, 1'b1);
+
+    // Second write's data, with the first response still waiting for a few cycles
+    axi_wdata = 32'h1;
+    data_done = 1'b0;
+    response_done = 1'b0;
+    steps = 0;
+    while (!(data_done && response_done) && steps < 50) begin
+      bit data_fire;
+      bit response_fire;
+      axi_wvalid = !data_done;
+      axi_bready = steps >= 4 && !response_done;
+      data_fire = axi_wvalid && axi_wready === 1'b1;
+      response_fire = axi_bready && axi_bvalid === 1'b1;
+      if (response_fire)
+        expect_equal("first write response", axi_bresp, RESP_OKAY);
+      cfg_step();
+      data_done |= data_fire;
+      response_done |= response_fire;
+      steps++;
+    end
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+
+    // Second write's address, then its response
+    address_done = 1'b0;
+    response_done = 1'b0;
+    steps = 0;
+    while (!response_done && steps < 50) begin
+      bit address_fire;
+      axi_awvalid = !address_done;
+      axi_bready = 1'b1;
+      address_fire = axi_awvalid && axi_awready === 1'b1;
+      if (axi_bvalid === 1'b1 && address_done) begin
+        expect_equal("second write response", axi_bresp, RESP_OKAY);
+        response_done = 1'b1;
+      end
+      cfg_step();
+      address_done |= address_fire;
+      steps++;
+    end
+    axi_awvalid = 1'b0;
+    axi_bready = 1'b0;
+    if (!response_done)
+      fail("the write whose data came early got no response");
+    else
+      pass_check();
+    axi_busy = 1'b0;
+  endtask
+
   task automatic run_csr();
     logic [31:0] data;
     logic [1:0]  resp;
     logic [11:0] unmapped [4];
+    logic [11:0] mapped [3];
     int          depth;
+    mapped = '{ADDR_CTRL, ADDR_STATUS, ADDR_CONFIG};
     reset_all();
     depth = ftq_depth;
 
@@ -279,6 +404,26 @@
       axi_write(unmapped[i], 32'hFFFFFFFF, resp);
       expect_equal($sformatf("write response of unmapped %h", unmapped[i]), resp, RESP_SLVERR);
     end
+    reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h1);
+
+    // Addresses one bit away from a register are unmapped, and a write of 0 there leaves ENABLE set
+    foreach (mapped[m])
+      for (int b = 2; b < 12; b++) begin
+        logic [11:0] address;
+        address = mapped[m] ^ (12'h1 << b);
+        if (address == ADDR_CTRL || address == ADDR_STATUS || address == ADDR_CONFIG)
+          continue;
+        axi_read(address, data, resp);
+        expect_equal($sformatf("read data of unmapped %h", address), data, 32'h0);
+        expect_equal($sformatf("read response of unmapped %h", address), resp, RESP_SLVERR);
+        axi_write(address, 32'h0, resp);
+        expect_equal($sformatf("write response of unmapped %h", address), resp, RESP_SLVERR);
+        reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h1);
+      end
+    $display("csr: unmapped addresses checked at cycle %0d", cycle);
+
+    // Write data presented for the next write while the last response waits
+    axi_write_data_early();
     reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h1);
 
     // Write strobes
@@ -389,8 +534,56 @@
     reg_expect(ADDR_STATUS, 32'h1F, 32'h0);
     check_lists_consumed();
 
+    // A flush at any point around the end of a walk runs a whole walk of its own
+    flush_sweep();
+
     // ENABLE and FLUSH over trained tables, from the model's vectors
     replay_after_reset("csr");
+  endtask
+
+  // Flushes written so that they land in the last cycles of a reset walk, in its drain or just after it
+  task automatic flush_sweep();
+    int     walk_length;
+    longint target;
+    longint write_cycle;
+    longint response_cycle;
+    stop_retire();
+    ready_mode = READY_ALWAYS;
+    core_reset(8, 1'b0);
+    wait_walk();
+    walk_length = int'(walk_end_cycle - walk_start_cycle);
+    $display("flush sweep from cycle %0d, reset walk of %0d cycles", cycle, walk_length);
+
+    // Release the core reset on each phase of the AXI slave's ready cycle, two cfg_clk cycles long, then
+    // write the flush ahead of the walk's end
+    for (int phase = 0; phase < 4; phase++)
+      for (int lead = 6; lead < 18; lead++) begin
+        core_reset(8 + phase, 1'b0);
+        target = walk_start_cycle + walk_length - lead;
+        while (cycle < target)
+          @(negedge clk);
+
+        // The reset walk may end before the flush lands, so be_upd_ready is judged only from 8 cycles after
+        // the write response
+        walk_watch = 1'b0;
+        expect_upd_ready_low = 1'b0;
+        write_cycle = cycle;
+        reg_write(ADDR_CTRL, 32'h3);
+        response_cycle = cycle;
+        while (cycle < response_cycle + 8)
+          @(negedge clk);
+        if (be_upd_ready !== 1'b0)
+          fail($sformatf("be_upd_ready high 8 cycles after a flush written %0d cycles before the walk's end", lead));
+        walk_start_cycle = write_cycle;
+        walk_min_cycles = 256;
+        walk_max_cycles = 320;
+        walk_watch = 1'b1;
+        expect_upd_ready_low = 1'b1;
+        wait_walk();
+        if (error_count > 0)
+          return;
+      end
+    $display("flush sweep done at cycle %0d", cycle);
   endtask
 
   task automatic run_tap();
@@ -474,13 +667,74 @@
     expect_equal("MBIST_STATUS after a core reset", status, 16'h0000);
     reg_expect(ADDR_STATUS, STATUS_MBIST, 32'h0);
     $display("tap: start accepted after Test-Logic-Reset and stopped by the core reset");
+
+    // Leaving Test-Logic-Reset 1.5 tck periods before rst_n rises is a pass during the reset, which clears it
+    tap_logic_reset();
+    core_reset_begin();
+    repeat (4) @(negedge clk);
+    core_reset_settled();
+    repeat (20) @(negedge clk);
+    tap_steps(1'b0, 1);
+    #(30.0);
+    @(negedge clk);
+    core_reset_end();
+    wait_walk();
+    mbist_start_refused("after leaving Test-Logic-Reset during the core reset");
+
+    // A TAP that sits in Test-Logic-Reset through the core reset and leaves it afterwards has passed it
+    tap_logic_reset();
+    core_reset(8, 1'b0);
+    wait_walk();
+    tap_steps(1'b0, 1);
+    mbist_start_accepted("after leaving Test-Logic-Reset held through the core reset");
+    core_reset(8, 1'b0);
+    wait_walk();
+
+    // Without a new pass the start is refused again
+    mbist_start_refused("after a second core reset");
+    $display("tap: Test-Logic-Reset record checked around core resets at cycle %0d", cycle);
+  endtask
+
+  // Present MBIST_START with every macro and see the core ignore it
+  task automatic mbist_start_refused(input string when);
+    logic [63:0] unused;
+    logic [15:0] status;
+    tap_ir_checked(IR_MBIST_START);
+    tap_dr({50'd0, 14'h3FFF}, 14, unused);
+    repeat (300) begin
+      @(negedge clk);
+      if (be_upd_ready !== 1'b1) begin
+        fail($sformatf("be_upd_ready fell after a start that must be refused %s", when));
+        break;
+      end
+    end
+    reg_expect(ADDR_STATUS, STATUS_MBIST, 32'h0);
+    tap_ir_checked(IR_MBIST_STATUS);
+    tap_read_status(status);
+    expect_equal($sformatf("MBIST_STATUS after a refused start %s", when), status, 16'h0000);
+  endtask
+
+  // Present MBIST_START with every macro and see the run begin
+  task automatic mbist_start_accepted(input string when);
+    logic [63:0] unused;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          waited;
+    tap_ir_checked(IR_MBIST_START);
+    tap_dr({50'd0, 14'h3FFF}, 14, unused);
+    waited = 0;
+    do begin
+      axi_read(ADDR_STATUS, data, resp);
+      waited++;
+    end while (!data[2] && waited < 40);
+    expect_equal($sformatf("STATUS.MBIST_BUSY after a start %s", when), data[2], 1'b1);
   endtask
 
   // Pulse trst_n, asynchronously, for four tck periods
   task automatic tap_trst_pulse();
     #(3.1);
     trst_n = 1'b0;
-    repeat (4) @(posedge tck);
+    repeat (4) @(posedge tap_master_clock);
     #(2.3);
     trst_n = 1'b1;
   endtask
@@ -751,6 +1005,7 @@
           break;
         end
     $display("resets: newest start redirect used, cycle %0d", cycle);
+    flush_during_mbist();
 
     // Core resets over trained tables, from the model's vectors
     replay_after_reset("resets");
@@ -821,4 +1076,189 @@
     wait_quiet(64, 2000);
     check_lists_consumed();
     $display("redirects on unfetched entries done at cycle %0d", cycle);
+  endtask
+
+  // Wait until a stream has transferred a number of blocks in all, counting removed ones
+  task automatic wait_delivered(input int s, input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (delivered_count[s] < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("stream %0d transferred %0d blocks, waited for %0d", s, delivered_count[s], count));
+        return;
+      end
+    end
+  endtask
+
+  // Redirects on unfetched entries at every queue position of both streams, on empty tables
+  task automatic run_redirect_sweep();
+    int          depth;
+    logic [47:2] queue_pc [$];
+    int          queue_ftq [$];
+    int          unfetched;
+    logic [47:2] next_pc;
+    int          next_ftq;
+    bit          cut_seen [3][32];
+    stop_retire();
+    depth = ftq_depth;
+    for (int s = 0; s < 2; s++) begin
+      ready_mode = READY_COUNT;
+      ready_limit = delivered_count;
+      core_reset(8, 1'b0);
+      wait_walk();
+      checker_restart(1'b1);
+      ready_limit = delivered_count;
+      foreach (cut_seen[v, f])
+        cut_seen[v][f] = 1'b0;
+      $display("redirect sweep on stream %0d from cycle %0d", s, cycle);
+
+      // Fill the queue while fetch stalls
+      queue_pc.delete();
+      queue_ftq.delete();
+      next_pc = {43'h00051510000 + 43'(s) * 43'h100, 3'd0};
+      next_ftq = 0;
+      while (queue_pc.size() < depth) begin
+        queue_pc.push_back(next_pc);
+        queue_ftq.push_back(next_ftq);
+        next_pc = {next_pc[47:5] + 43'd1, 3'd0};
+        next_ftq = (next_ftq + 1) % depth;
+      end
+      unfetched = 0;
+      drive_start(s[0], queue_pc[0]);
+      repeat (40) @(negedge clk);
+
+      // Cut every entry once on each path into the port
+      for (int i = 0; i < 3 * depth; i++) begin
+        int          variant;
+        int          distance;
+        int          keep;
+        int          skip;
+        int          f;
+        int          start_slot;
+        logic [2:0]  slot;
+        variant = i / depth;
+        distance = 1 + i % 3;
+        keep = (i / 3) % 2;
+
+        // Fetch and retire blocks until the entry ahead of the target stands at the port
+        skip = ((i % depth) - distance - queue_ftq[unfetched] + 2 * depth) % depth;
+        if (skip > 0) begin
+          for (int k = unfetched; k < unfetched + skip; k++)
+            expect_block(s, queue_pc[k], 3'd7, 1'b0, 7'd0, queue_ftq[k]);
+          ready_from[s] = 0;
+          ready_limit[s] = delivered_count[s] + skip;
+          wait_delivered(s, ready_limit[s], 500);
+          drive_retire(s[0], 5'(queue_ftq[unfetched + skip - 1]));
+          for (int k = 0; k < unfetched + skip; k++) begin
+            void'(queue_pc.pop_front());
+            void'(queue_ftq.pop_front());
+          end
+          unfetched = 0;
+          while (queue_pc.size() < depth) begin
+            queue_pc.push_back(next_pc);
+            queue_ftq.push_back(next_ftq);
+            next_pc = {next_pc[47:5] + 43'd1, 3'd0};
+            next_ftq = (next_ftq + 1) % depth;
+          end
+          repeat (30) @(negedge clk);
+        end
+        f = unfetched + distance;
+        start_slot = int'(queue_pc[f][4:2]);
+        slot = 3'(start_slot + (i * 5) % (8 - start_slot));
+
+        // The blocks up to f are fetched, f with its cut fields
+        for (int k = unfetched; k <= f; k++)
+          expect_block(s, queue_pc[k], 3'd7, 1'b0, 7'd0, queue_ftq[k]);
+
+        // Fetch up to the entry ahead of f, which then stalls at the port
+        if (distance > 1) begin
+          ready_from[s] = 0;
+          ready_limit[s] = delivered_count[s] + distance - 1;
+          wait_delivered(s, ready_limit[s], 500);
+          repeat (4) @(negedge clk);
+        end
+
+        // Resume fetch in the redirect's cycle, the cycle after or the one after that
+        ready_from[s] = cycle + 1 + variant;
+        ready_limit[s] = delivered_count[s] + (variant == 0 ? 1 : 2);
+        drive_redirect(s[0], 5'(queue_ftq[f]), slot, 1'b0, '0);
+        if (variant == 0) begin
+          repeat (2) @(negedge clk);
+          ready_from[s] = cycle + 1;
+          ready_limit[s] = ready_limit[s] + 1;
+        end
+        wait_delivered(s, ready_limit[s], 500);
+        cut_seen[variant][queue_ftq[f]] = 1'b1;
+
+        // The stream goes on after the cut, behind f
+        next_pc = (slot == 3'd7) ? {queue_pc[f][47:5] + 43'd1, 3'd0} : {queue_pc[f][47:5], slot + 3'd1};
+        next_ftq = (queue_ftq[f] + 1) % depth;
+        while (queue_pc.size() > f + 1) begin
+          void'(queue_pc.pop_back());
+          void'(queue_ftq.pop_back());
+        end
+        unfetched = f + 1;
+
+        // Retire up to f, or up to the entry ahead of it, so that the head walks round the queue
+        drive_retire(s[0], 5'(queue_ftq[f - keep]));
+        for (int k = 0; k <= f - keep; k++) begin
+          void'(queue_pc.pop_front());
+          void'(queue_ftq.pop_front());
+        end
+        unfetched -= f - keep + 1;
+        while (queue_pc.size() < depth) begin
+          queue_pc.push_back(next_pc);
+          queue_ftq.push_back(next_ftq);
+          next_pc = {next_pc[47:5] + 43'd1, 3'd0};
+          next_ftq = (next_ftq + 1) % depth;
+        end
+        repeat (30) @(negedge clk);
+        if (error_count > 0)
+          return;
+      end
+      wait_matched(s, expected[s].size(), 500);
+      check_lists_consumed();
+
+      for (int v = 0; v < 3; v++)
+        for (int f = 0; f < depth; f++)
+          if (!cut_seen[v][f])
+            fail($sformatf("redirect sweep never cut entry %0d of stream %0d with fetch resuming %0d cycles late",
+                           f, s, v));
+    end
+    ready_mode = READY_ALWAYS;
+    $display("redirect sweep done at cycle %0d", cycle);
+  endtask
+
+  // Scan capture clocking: clk drives the cfg_clk and tck trees while scan_en stays low
+  task automatic run_test_mode();
+    reset_all();
+    wait_walk();
+
+    // Registers at the clk rate
+    reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h1);
+    reg_expect(ADDR_STATUS, 32'h1F, STATUS_IDLE);
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h0);
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_expect(ADDR_CTRL, 32'hFFFFFFFF, 32'h1);
+    $display("test mode: registers checked at cycle %0d", cycle);
+
+    // TAP instructions at the clk rate
+    tap_steps(1'b0, 1);
+    tap_expect_idcode("with clk on the tck tree");
+    tap_ir_checked(IR_BYPASS);
+    tap_expect_bypass("with clk on the tck tree");
+
+    // MBIST through the TAP, watched through AXI, then a start without a walk
+    tap_logic_reset();
+    tap_steps(1'b0, 1);
+    mbist_run(14'h3FFF, '0, 1'b0);
+    expect_straight(0, PC_C, ftq_depth, 7'd0, 0);
+    drive_start(1'b0, PC_C);
+    wait_matched(0, ftq_depth, 3000);
+    wait_quiet(40, 2000);
+    check_lists_consumed();
+    $display("test mode: MBIST and prediction checked at cycle %0d", cycle);
   endtask

@@ -245,10 +245,10 @@
   endtask
 
   // Replay a vector file after a directed part, from a fresh core and AXI reset
-  task automatic replay_after_reset(input string name);
+  task automatic replay_after_reset(input string name, input int policy = READY_ALWAYS);
     bit ok;
     stop_retire();
-    ready_mode = READY_ALWAYS;
+    ready_mode = policy;
     core_reset(8, 1'b0);
     axi_reset_pulse(4);
     wait_walk();
@@ -290,23 +290,33 @@
     hold_excused = 1'b0;
   endtask
 
-  // Random fetch stalls on both streams, over the backpressure vectors or else the workload
+  // Random fetch stalls on both streams, over the backpressure vectors or else the workload, for a number of
+  // passes that each take the next seed
   task automatic run_backpressure();
     int    seed;
+    int    passes;
     int    fd;
     string name;
     seed = 1;
+    passes = 1;
     void'($value$plusargs("seed=%d", seed));
-    random_state = 32'h9E3779B9 ^ (32'(seed) * 32'h01000193);
-    if (random_state == 0)
-      random_state = 32'h1;
+    void'($value$plusargs("passes=%d", passes));
     name = "backpressure";
     fd = $fopen("tests/cases/backpressure.vec", "r");
     if (fd == 0)
       name = "workload";
     else
       $fclose(fd);
-    $display("random fetch stalls, seed %0d, vectors %s", seed, name);
-    ready_mode = READY_RANDOM;
-    run_vectors(name, 1'b0);
+    for (int pass = 0; pass < passes && error_count == 0; pass++) begin
+      random_state = 32'h9E3779B9 ^ (32'(seed + pass) * 32'h01000193);
+      if (random_state == 0)
+        random_state = 32'h1;
+      $display("random fetch stalls, seed %0d, vectors %s", seed + pass, name);
+      if (pass == 0) begin
+        ready_mode = READY_RANDOM;
+        run_vectors(name, 1'b0);
+      end else begin
+        replay_after_reset(name, READY_RANDOM);
+      end
+    end
   endtask
