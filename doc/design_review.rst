@@ -6,7 +6,10 @@ A second round of cases from reading the plan and the requirements followed (R12
 R17). Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. A covering run named here is one of the
 testbench's runs (``+test=NAME``) or a flow or sign-off run recorded in ``runs/``.
-The status column says whether that run exists and passes on the current design.
+Every bench run named here exists and passes on the current design. The sign-off
+timing, power and IR runs named for R2, R3, R8 and R15 have not been made yet,
+because the design has not been routed; at placement the constraints of all three
+modes pass ``signoff run --early``.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +40,8 @@ The status column says whether that run exists and passes on the current design.
      - ``fe_s0_ready`` and ``fe_s1_ready`` drive the output-register enable and queue
        read pointer in the same cycle. ``be_upd_ready`` stays a flop output with a
        two-entry buffer.
-     - ``+test=backpressure`` with two seeds, block by block; sign-off timing of the
-       ``fe_*_ready`` paths
+     - ``+test=backpressure`` (two seeds in one run), block by block; sign-off timing
+       of the ``fe_*_ready`` paths
    * - R3
      - ``cfg_clk`` given as 2.1333 ns against ``clk`` at 1.0667 ns leaves a 0.1 ps setup
        window on every ``cfg_clk`` to ``clk`` path, because OpenSTA aligns edges only to
@@ -54,7 +57,7 @@ The status column says whether that run exists and passes on the current design.
      - Direction tables are written through ``wmask_in`` from the counters held in the
        queue entry, with no read. Only the BTB uses read-modify-write, merging its last
        two written rows into a later update of the same row.
-     - ``+test=update``
+     - ``+test=update``, ``+test=tagged``
    * - R5
      - A redirect that removed only younger segments left later entries of the same
        segment, which fetch then received as wrong-path blocks.
@@ -112,7 +115,7 @@ The status column says whether that run exists and passes on the current design.
      - breaks function
      - The interface requires a retire-only update at least once for every eight
        blocks committed in a stream without another retiring update.
-     - ``+test=straight``
+     - ``+test=update``, which replays the straight-line program
    * - R13
      - For a redirect in cycle n, a removed block can still be presented in n + 1, and
        the corrected segment can carry the same age, so fetch could take a wrong-path

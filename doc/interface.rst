@@ -649,7 +649,9 @@ copies 0 and 1, 6 to 13 T1 bank 0, T1 bank 1, T2 bank 0, T2 bank 1, T3 bank 0, T
 bank 1, T4 bank 0 and T4 bank 1.
 
 The core accepts MBIST_START only when the TAP has passed through Test-Logic-Reset
-since the last core reset. A TAP that powers up in a random state therefore cannot
+since the last core reset, which means that it has left Test-Logic-Reset after the
+core reset ended (a TAP that sits in Test-Logic-Reset across the core reset counts
+once it leaves it). A TAP that powers up in a random state therefore cannot
 start a run. A refused start changes nothing, so the status keeps done and busy low.
 
 Memory BIST
@@ -666,6 +668,12 @@ start after a run without a walk, but the back end must not present lookups or
 updates while MBIST runs: the macros are not available to the core then, and fetch
 valid and ``be_upd_ready`` are low from the cycle after the run starts until it ends.
 Blocks already in the queues are kept and are presented again when the run ends.
+Macros outside the mask are not accessed and keep their contents. A flush written
+during a run is held until the run ends, and the walk follows it, so STATUS shows
+MBIST_BUSY and then WALK.
+
+With ``test_mode`` high the ``cfg_clk`` and ``tck`` logic runs on ``clk``. The block then
+works as in the functional mode at that clock, which is how scan capture sees it.
 
 Resets
 ------
@@ -721,7 +729,8 @@ ports. The block can deliver one block on each stream in every cycle.
      - first block presented 7 cycles later
    * - update taken
      - table writes issued in ``n + 5`` (later while a BTB bank is busy, by at most 8
-       cycles), entries retired in ``n + 6``
+       cycles), entries retired in ``n + 6``. One update is taken per cycle, and an
+       update that writes the BTB adds one idle cycle.
 
 These latencies are those of the current design, given so that a testbench can bound
 its waits. Only the handoff bound is a requirement.

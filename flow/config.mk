@@ -62,6 +62,7 @@ export POST_GLOBAL_PLACE_TCL = $(BPU_ROOT)/flow/scan_stitch.tcl
 export BPU_SCAN_ORDER = $(RESULTS_DIR)/scan_chains.txt
 
 # Clock tree and repair after it
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BPU_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(BPU_ROOT)/flow/cts_repair.tcl

@@ -34,12 +34,12 @@ With propagated clocks and wires estimated from placement:
      - -320 ps
      -
 
-The worst hold misses are the scan inputs of queue-entry flops, whose clock arrives
-about 1.6 ns after the edge behind their gates: the gated branches were not balanced
-against the free ones. The scan input's hold check of ``SDFHx1`` stays active with
-``scan_en`` low, so every such flop needs a hold buffer on its scan input as well.
+The worst hold misses are at scan inputs of queue-entry flops, with a required time
+about 1.6 ns after time zero. This was first read as gated branches arriving late. The
+next run (``cts_balance.rst``) showed that the 1.6 ns is the ``cfg_clk`` falling edge at
+1,066.7 ps plus about 440 ps of ``clk`` latency: the misses are scan hops from lockup
+latches of other trees, and direct ``QN`` to ``SI`` hops, whose hold check stays active
+with ``scan_en`` low. The gated registers arrived at 290 to 520 ps and the free ones
+mostly at 350 to 450 ps.
 
-Next: balance the gated branches against the free ones (or give each gate its own
-trunk), hang the macro clock pins on the register tree, free the hold delay cells,
-order the chains by leaf clock net where it costs no hop length, and add a hold pass
-with the shift constraints.
+The fixes that followed are in ``cts_balance.rst``.

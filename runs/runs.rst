@@ -17,6 +17,15 @@ macros. Figures at placement use ideal clocks and wires estimated from placement
      - DRC
      - Area (um2)
      - Record
+   * - RTL of abd6275, tree scripts of the commit that adds ``cts_balance.rst``
+     - clock tree
+     - -122.4
+     - -2,537
+     - -329.4
+     - not routed
+     - not routed
+     - 10,250 (with taps)
+     - ``cts_balance.rst``
    * - abd6275
      - clock tree (trial)
      - -82

@@ -24,16 +24,19 @@ sign-off run are still open.
 | Scan shift | 10 ns on every tree | setup met, hold -11.2 ps (ideal clocks) | abd6275, `runs/placement.rst` |
 | Clock tree | all modes closed after the tree | func -82 ps, hold -386 ps after a trial tree | abd6275, `runs/cts_trial.rst` |
 | Port budgets and uncertainty | fe 430, be 530, AXI 960 ps, TAP 8 ns; 32/8 ps | `signoff --early`: sdc, constrained, exceptions pass | abd6275, placed database |
-| Peak delivery | 200 blocks per 100 cycles | 200 | 2dc3f0e, bench `+test=workload` |
-| Handoff | 4 cycles or less | 2 (3 with a conflict) | 2dc3f0e, bench `+test=workload` |
-| Sustained delivery | recorded | 66.1 blocks per 100 cycles | 2dc3f0e, bench `+test=workload` |
+| Peak delivery | 200 blocks per 100 cycles | 200 | dafc9b4, bench `+test=workload` |
+| Handoff | 4 cycles or less | 2 (3 with a conflict) | dafc9b4, bench `+test=workload` |
+| Sustained delivery | recorded | 66.1 blocks per 100 cycles | dafc9b4, bench `+test=workload` |
 | Size | about 50,000 placed cells | 60,857 synthesized, 61,078 placed (taps aside) at `FTQ_DEPTH` 12 | abd6275, `runs/first_synthesis.rst` |
 | Utilization | 53% at the end of the flow | 49.8% at global placement | abd6275, `runs/placement.rst` |
-| SLVT share | 28% of cells or less | 14.0% of synthesized cells | abd6275, synthesis |
+| SLVT share | 28% of cells or less | 10.8% of placed cells (14.0% of synthesized) | abd6275, `make check-cells` |
 | Scan chains | 12, within 8 flops, hops of 30 um or less | 982 to 984 flops, longest hop 26.7 um, 76 lockup latches | abd6275, `runs/placement.rst` |
 | Hold buffers | under 10% of cell area | not measured: hold is not closed | |
 | IR drop | 2.4% per rail at the MBIST power | not run | |
-| MBIST | March C- passes on all 14 macros through the TAP | passes on the RTL; not yet on a netlist | 2dc3f0e, bench `+test=mbist` |
+| MBIST | March C- passes on all 14 macros through the TAP | passes on the RTL; not yet on a netlist | dafc9b4, bench `+test=mbist` |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 93% and 80% (93% and 95% with `--seed 2`) | dafc9b4, `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.0% of branches | dafc9b4, `signoff --only coverage` |
+| Reset X check | no control output unknown after reset | none unknown in 301 cycles | dafc9b4, `make xcheck` |
 
 Timing figures rest on the macros' typical-only Liberty view and are estimates.
 
@@ -41,16 +44,18 @@ Timing figures rest on the macros' typical-only Liberty view and are estimates.
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the
 reference model and its vectors, the RTL of every unit at full size, a self-checking testbench of twelve runs that
-passes under sign-off, constraints for the three modes that pass `signoff --early`, and the flow through global
-placement on the designed floorplan with 12 stitched scan chains.
+passes under sign-off with its coverage and mutant checks, constraints for the three modes that pass
+`signoff --early`, the flow through global placement on the designed floorplan with 12 stitched scan chains, and the
+project's own checks of the floorplan and scan, the cell mix and the reset X state, each shown failing on its bad
+cases.
 
-Open, in `signoff/pending` where sign-off judges them:
-- the mutation check (`signoff run --only mutants`) on the current bench;
+Open:
 - the clock tree: the gated queue branches are not balanced, and hold repair runs out (`runs/cts_trial.rst`);
 - routing, antennas, fill, GDS, DRC and LVS, power and IR drop, gate-level simulation, equivalence, crossings and
-  the full timing run in every mode and corner;
-- the project's own scripts for hold-buffer area and the SLVT share on the final netlist, the scan shift
-  simulation and the four-state reset simulation.
+  the full timing run in every mode and corner. No full sign-off run has been made, so `signoff/pending` does not
+  exist yet;
+- the scan shift simulation on the final netlist, and the hold-buffer figure, which needs hold repair;
+- RTL freeze and the die outline at 53% utilization, which wait for the first routed pass.
 
 ## Using the repository
 
