@@ -122,11 +122,13 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
+# The flow's own make must run one step at a time, so it gets no share of the
+# job slots that run ci-function beside it.
 ci-flow:
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-cells
+	$(MAKE) -j1 place
+	$(MAKE) -j1 early
+	$(MAKE) -j1 check-floorplan
+	$(MAKE) -j1 check-cells
 
 # ==============================================================================
 # Reset X check and cell mix check
