@@ -238,3 +238,17 @@ inverts at every stage. A ``DLLx1`` lockup latch is inserted wherever a chain pa
 from one clock tree to another (``clk``, ``cfg_clk``, ``tck``). The flow writes the chain
 order as a hand-off file (``scan_chains.txt`` beside the placed database). Clock gates are
 ``ICGx1`` cells with their test enable on ``scan_en``.
+
+Clock trees
+-----------
+
+The ``clk`` tree is built by the flow's tree builder with levels balanced and
+``BUFx12`` buffers, with clock wires estimated on M5. The SRAM clock pins are taken
+off ``clk`` before the tree is built and joined to the nearest leaf of the register
+tree after it, so that the macros are clocked with the registers that drive their
+address pins instead of with the clock gates. The two test clock muxes are moved to
+the start of the delay chain that latency balancing puts in front of them, and that
+chain is removed, so that in shift the ``cfg_clk`` and ``tck`` registers are clocked as
+early as in the functional mode. The queue-entry clock gates each drive about 311
+registers spread over the block and are not balanced beyond what the tree builder
+does. The state of the tree and of hold repair is recorded in ``runs/``.

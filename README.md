@@ -12,8 +12,8 @@ Placed layout at global placement (commit abd6275, `runs/placement.rst`): the 14
 edge, the queues (blue) along the north edge, the lookup pipelines (orange), the history (green), the arbiter (red)
 and the update unit (purple) at mid-length, and the test and control units (pink) at the west edge.
 
-The design is **not signed off**. It has been taken through global placement; the clock tree, routing and the full
-sign-off run are still open.
+The design is **not signed off**. It has been taken through global placement and a clock-tree run; hold after the
+tree, routing and the full sign-off run are still open.
 
 ## Targets
 
@@ -22,7 +22,7 @@ sign-off run are still open.
 | Core clock, func mode | 1.0667 ns, no negative slack | setup -1.6 ps, TNS -3.1 ps, hold -11.2 ps (ideal clocks) | abd6275, `runs/placement.rst` |
 | MBIST mode | 1.0667 ns | same paths as func: -1.6 ps | abd6275, `runs/placement.rst` |
 | Scan shift | 10 ns on every tree | setup met, hold -11.2 ps (ideal clocks) | abd6275, `runs/placement.rst` |
-| Clock tree | all modes closed after the tree | func -82 ps, hold -386 ps after a trial tree | abd6275, `runs/cts_trial.rst` |
+| Clock tree | all modes closed after the tree | functional setup -49 ps, func hold -233 ps, shift hold -74 ps (clock wires on M5) | 9f03cac, `runs/cts_balance.rst` |
 | Port budgets and uncertainty | fe 430, be 530, AXI 960 ps, TAP 8 ns; 32/8 ps | `signoff --early`: sdc, constrained, exceptions pass | abd6275, placed database |
 | Peak delivery | 200 blocks per 100 cycles | 200 | dafc9b4, bench `+test=workload` |
 | Handoff | 4 cycles or less | 2 (3 with a conflict) | dafc9b4, bench `+test=workload` |
@@ -31,11 +31,11 @@ sign-off run are still open.
 | Utilization | 53% at the end of the flow | 49.8% at global placement | abd6275, `runs/placement.rst` |
 | SLVT share | 28% of cells or less | 10.8% of placed cells (14.0% of synthesized) | abd6275, `make check-cells` |
 | Scan chains | 12, within 8 flops, hops of 30 um or less | 982 to 984 flops, longest hop 26.7 um, 76 lockup latches | abd6275, `runs/placement.rst` |
-| Hold buffers | under 10% of cell area | not measured: hold is not closed | |
+| Hold buffers | under 10% of cell area | not judged: hold repair does not finish (8,596 cells inserted) | 9f03cac, `runs/cts_balance.rst` |
 | IR drop | 2.4% per rail at the MBIST power | not run | |
 | MBIST | March C- passes on all 14 macros through the TAP | passes on the RTL; not yet on a netlist | dafc9b4, bench `+test=mbist` |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 93% and 80% (93% and 95% with `--seed 2`) | dafc9b4, `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.0% of branches | dafc9b4, `signoff --only coverage` |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 28 of 30 (93%) and 16 of 20 (80%); 28 and 19 with `--seed 2` | dbca240, `make ci` and `signoff --only mutants --seed 2` |
+| Coverage | 90% of lines and branches | 98.5% of lines, 97.2% of branches | dbca240, `make ci` |
 | Reset X check | no control output unknown after reset | none unknown in 301 cycles | dafc9b4, `make xcheck` |
 
 Timing figures rest on the macros' typical-only Liberty view and are estimates.
@@ -50,7 +50,8 @@ project's own checks of the floorplan and scan, the cell mix and the reset X sta
 cases.
 
 Open:
-- the clock tree: the gated queue branches are not balanced, and hold repair runs out (`runs/cts_trial.rst`);
+- the clock tree: hold repair stops on scan hops from the `cfg_clk` and `tck` lockup latches into `clk` flops, and
+  the tree stage is not yet part of `make` (`runs/cts_balance.rst`);
 - routing, antennas, fill, GDS, DRC and LVS, power and IR drop, gate-level simulation, equivalence, crossings and
   the full timing run in every mode and corner. No full sign-off run has been made, so `signoff/pending` does not
   exist yet;
