@@ -62,15 +62,16 @@ Open:
 
 The tools are those of the machine: the `signoff` command (the sign-off, which this project configures in
 `signoff/` and never wraps), OpenROAD-flow-scripts with its asap7 platform, OpenROAD, Yosys with `read_slang`,
-Verilator, KLayout, Python 3 with pytest, and `bc`.
+Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `bc`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, floorplan check cases, then the sign-off function checks (lock, design, bench, mutants) beside the flow through global placement, `signoff --early` on the placed database and the floorplan and scan check |
+| `make ci` | the test command (about 15 minutes): model tests, vector check, the own checks' bad cases, the reset X check, then the sign-off function checks (lock, design, bench, coverage, mutants) beside the flow through global placement, `signoff --early` on the placed database, the floorplan and scan check and the cell mix check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make vectors` | regenerates `tests/cases/*.vec` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stages; a stage is redone when the content of its inputs changes |
 | `make early`, `make check-floorplan`, `make timing-modes` | checks of the placed database |
 | `make layout-png` | redraws `runs/layout_place.png` |
+| `make xcheck`, `make check-cells` | the reset X check and the cell mix check; `make xcheck-cases` and `make check-cells-cases` show them failing on bad inputs |
 
 `build/` holds every generated file and is not committed.
