@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run that reached a stage, newest first. WNS and TNS are setup at the slow corner
+Every flow run that reached a stage, newest first. The mutation runs of the bench are
+in ``mutants.rst``. WNS and TNS are setup at the slow corner
 in the func mode, hold is the worst hold slack, area is the standard-cell area without
 macros. Figures at placement use ideal clocks and wires estimated from placement.
 
