@@ -10,6 +10,10 @@ MACRO_LIBS = $(FLOW_DIR)/macro_lib/fakeram_256x64.lib $(FLOW_DIR)/macro_lib/fake
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 SIGNOFF_CONFIG = signoff/bpu.toml
 
+# Constraints that synthesis and the flow read; views.sdc serves only the
+# hand-off timing models
+SYNTH_SDC = $(filter-out flow/sdc/views.sdc,$(wildcard flow/sdc/*.sdc))
+
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 # DFFHQx4 and DFFLQx4 have no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
@@ -25,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Flow: synthesis, floorplan, global placement
 # ==============================================================================
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-cases bumps timing-modes
+.PHONY: synth floorplan place cts route finish early check-floorplan check-floorplan-cases bumps bumps-check timing-modes
 
 # Redo a stage when the content of its inputs changes: the recipe removes the
 # stage's results, and the flow's own timestamps redo everything after it.
@@ -49,7 +53,7 @@ $(MACRO_LIBS): scripts/strip_macro_power.py
 synth: $(MACRO_LIBS)
 	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
 	$(call redo_on_change,rtl,$(RTL_FILES),$(RESULTS)/1_*)
-	$(call redo_on_change,constraints,flow/sdc/*.sdc,$(RESULTS)/1_synth.*)
+	$(call redo_on_change,constraints,$(SYNTH_SDC),$(RESULTS)/1_synth.*)
 	$(ORFS) synth
 
 floorplan: synth
@@ -61,17 +65,46 @@ place: floorplan
 	$(call redo_on_change,place,flow/scan_stitch.tcl scripts/scan_order.py,$(RESULTS)/3_3_*)
 	$(ORFS) 3_3_place_gp
 
-# Bump feed points for the power grid's sign-off
-bumps: $(FLOW_DIR)/bump_sources.toml
+# Clock trees in three sessions: the tree with func repair (4_1_cts), shift
+# hold (4_2_shift_hold) and func setup once more (4_3_func_setup), which
+# becomes 4_cts.odb for routing
+cts: place
+	$(call redo_on_change,cts,flow/cts_setup.tcl flow/cts_repair.tcl flow/cts_shift_hold.tcl flow/cts_func_setup.tcl,$(RESULTS)/4_*)
+	$(ORFS) 4_1_cts
+	@if [ ! $(RESULTS)/4_3_func_setup.odb -nt $(RESULTS)/4_1_cts.odb ]; then \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_func_setup.tcl RUN_LOG_NAME_STEM=4_3_func_setup || exit 1; \
+	fi
+	@if [ ! $(RESULTS)/4_cts.odb -nt $(RESULTS)/4_3_func_setup.odb ]; then \
+		cp $(RESULTS)/4_3_func_setup.odb $(RESULTS)/4_cts.odb; \
+	fi
 
-$(FLOW_DIR)/bump_sources.toml: scripts/bump_sources.py $(RESULTS)/2_floorplan.odb
-	python3 scripts/bump_sources.py $(RESULTS)/2_floorplan.odb > $@
+# Global and detailed routing, fill cells, final report and GDS
+route: cts
+	$(ORFS) route
+
+# The final report's hook is given here rather than in flow/config.mk, whose
+# content decides when the floorplan is redone
+finish: route
+	$(call redo_on_change,finish,flow/final_rc.tcl,$(RESULTS)/6_*)
+	$(ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_rc.tcl finish
+
+# Bump feed points for the power grid's sign-off. signoff/bpu_bumps.toml is
+# committed, so that the configuration reads without a floorplan; bumps-check
+# compares it with the generator's output.
+bumps: floorplan
+	python3 scripts/bump_sources.py $(RESULTS)/2_floorplan.odb > signoff/bpu_bumps.toml
+
+bumps-check: floorplan
+	python3 scripts/bump_sources.py $(RESULTS)/2_floorplan.odb > $(FLOW_DIR)/bump_sources.toml
+	diff signoff/bpu_bumps.toml $(FLOW_DIR)/bump_sources.toml
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
 
+FLOORPLAN_ODB ?= $(RESULTS)/3_3_place_gp.odb
 check-floorplan:
-	python3 scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
+	python3 scripts/check_floorplan.py --odb $(FLOORPLAN_ODB) \
 		--config flow/config.mk --save $(FLOW_DIR)/floorplan_facts.json
 
 # Show the floorplan check passing on a good case and failing on each bad one
@@ -175,3 +208,40 @@ check-cells-cases:
 		echo "check-cells-cases: truncated.json passed, but should fail"; exit 1; \
 	fi
 	@echo "check-cells-cases: truncated.json fails as it should"
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+.PHONY: signoff signoff-run own-checks check-cells-final check-floorplan-final
+
+# The whole flow to GDS, the hand-off views, the sign-off command and the
+# project's own checks. The own checks run even where the command fails, and
+# the target fails if either does.
+signoff: finish views
+	$(MAKE) signoff-run; status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 6
+
+# Each own check runs, and each failure is named at the end
+OWN_CHECKS = bumps-check check-floorplan-final check-cells-final xcheck scan-sim
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "own-checks: $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: all passed"
+
+# Cell mix, hold buffer area and utilization of the final database
+check-cells-final:
+	python3 scripts/check_cells.py --odb $(RESULTS)/6_final.odb --check-utilization \
+		--save $(FLOW_DIR)/cell_facts_final.json
+
+# Floorplan, grid and scan chains of the final database
+check-floorplan-final:
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(RESULTS)/6_final.odb

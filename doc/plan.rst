@@ -230,10 +230,12 @@ flow builds run-time copies of them without their internal power groups
 Scan
 ----
 
-Every flop is replaced by ``SDFHx1`` (``SDFLx1`` for the one falling-edge flop of the
-TAP) after the floorplan, and the 12 chains are stitched after global placement, ordered
-by position: each chain runs east in one lane and back west in the next, so that both
-its ends sit on the west edge. ``SDFHx1`` has only an inverted output, so each chain
+Every flop but the first stage of each of the six synchronizer bits is replaced by
+``SDFHx1`` (``SDFLx1`` for the one falling-edge flop of the TAP) after the floorplan.
+A first stage stays a plain ``DFFHQNx1``, so that it feeds only its second stage and no
+scan hop. The 12 chains are stitched after global placement, ordered by position:
+each chain runs east in one lane and back west in the next, so that both its ends sit
+on the west edge. ``SDFHx1`` has only an inverted output, so each chain
 inverts at every stage. A ``DLLx1`` lockup latch is inserted wherever a chain passes
 from one clock tree to another (``clk``, ``cfg_clk``, ``tck``). The flow writes the chain
 order as a hand-off file (``scan_chains.txt`` beside the placed database). Clock gates are
@@ -248,7 +250,13 @@ off ``clk`` before the tree is built and joined to the nearest leaf of the regis
 tree after it, so that the macros are clocked with the registers that drive their
 address pins instead of with the clock gates. The two test clock muxes are moved to
 the start of the delay chain that latency balancing puts in front of them, and that
-chain is removed, so that in shift the ``cfg_clk`` and ``tck`` registers are clocked as
-early as in the functional mode. The queue-entry clock gates each drive about 311
+chain is removed. A chain of ``BUFx12`` cells then goes between the ``cfg_clk`` mux and
+its tree, as many as bring the mean slow-corner arrival at the ``cfg_clk`` registers
+nearest to that at the ``clk`` registers. The delay counts in both modes, because the
+mux passes either the ``cfg_clk`` port or ``clk``. Without it a ``cfg_clk`` falling edge,
+which falls on a ``clk`` rising edge, reached the lockup latches some 300 ps before
+``clk`` reached the next register of the chain. The ``tck`` tree is not balanced, since
+``tck`` is asynchronous in the functional mode and the lockup latches cover shift. The
+queue-entry clock gates each drive about 311
 registers spread over the block and are not balanced beyond what the tree builder
 does. The state of the tree and of hold repair is recorded in ``runs/``.

@@ -105,12 +105,92 @@ foreach mux_pin $mux_pins {
   puts "cts_repair: [llength $chain] chain buffers removed, clock muxes now on [$net getName]"
 }
 
+# Feed the cfg_clk mux from the clk port, ahead of the tree, so that the
+# balance chain below gives its tree the same insertion in shift as in func
+set cfg_clk_input [[$block findInst u_clock_reset/u_cfg_clk_mux/u_mux] findITerm A1]
+$cfg_clk_input disconnect
+$cfg_clk_input connect [[$block findBTerm clk] getNet]
+
 # Read the constraints again, so that port budgets count from the built tree.
 # The shift constraints cannot follow in this session, because a port delay
 # with a reference pin cannot be replaced.
 set ::clock_tree_built 1
 read_sdc $::env(BPU_SDC_DIR)/func.sdc
 estimate_parasitics -placement
+
+# Balance the cfg_clk tree's insertion to clk's. The cfg_clk tree starts at
+# its own port and reaches its registers some 300 ps before clk reaches its
+# own, and a cfg_clk falling edge lands on a clk rising edge, so every scan
+# hop from a cfg_clk lockup latch into a clk register missed hold. A chain of
+# clock buffers goes between the cfg_clk mux and its tree, so that the delay
+# counts in func (cfg_clk port) and in shift (clk through the mux) alike.
+proc bpu_mean_clock_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register clocked by $clock"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc bpu_add_chain_buffer {mux_name index} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set mux [$block findInst $mux_name]
+  set output [$mux findITerm Y]
+  set tree_net [$output getNet]
+  set name "clkbal_${index}_cfg_clk"
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_in"]
+  $net setSigType CLOCK
+  $output disconnect
+  $output connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tree_net
+  $buffer setLocation {*}[$mux getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+}
+
+set cfg_mux u_clock_reset/u_cfg_clk_mux/u_mux
+set clk_mean [bpu_mean_clock_arrival clk]
+set cfg_mean [bpu_mean_clock_arrival cfg_clk]
+puts [format "cts_repair: mean late arrival clk %.1f ps, cfg_clk %.1f ps" $clk_mean $cfg_mean]
+set added 0
+while {$cfg_mean < $clk_mean} {
+  bpu_add_chain_buffer $cfg_mux $added
+  incr added
+  estimate_parasitics -placement
+  set before $cfg_mean
+  set cfg_mean [bpu_mean_clock_arrival cfg_clk]
+  set step [expr {$cfg_mean - $before}]
+  puts [format "cts_repair: %d balance buffers, cfg_clk %.1f ps" $added $cfg_mean]
+  if {$step <= 1.0 || $added > 40} {
+    error "cfg_clk balance does not converge"
+  }
+  # Stop at the buffer count nearest to clk's mean
+  if {$cfg_mean > $clk_mean && $cfg_mean - $clk_mean > $clk_mean - $before} {
+    set block [ord::get_db_block]
+    incr added -1
+    set last [$block findInst "clkbal_${added}_cfg_clk"]
+    set in_net [[$last findITerm A] getNet]
+    set out_net [[$last findITerm Y] getNet]
+    set driver [[$block findInst $cfg_mux] findITerm Y]
+    odb::dbInst_destroy $last
+    $driver disconnect
+    odb::dbNet_destroy $in_net
+    $driver connect $out_net
+    estimate_parasitics -placement
+    set cfg_mean [bpu_mean_clock_arrival cfg_clk]
+    break
+  }
+}
+puts [format "cts_repair: cfg_clk balanced with %d buffers, mean late arrival clk %.1f ps, cfg_clk %.1f ps" \
+  $added [bpu_mean_clock_arrival clk] $cfg_mean]
 repair_timing_helper -setup
 
 # Allow the delay cells for hold repair only

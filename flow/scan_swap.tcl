@@ -8,11 +8,16 @@ if {$scan_enable eq "NULL"} {
   error "scan_swap.tcl: port scan_en drives no net"
 }
 
-# Collect the flops first, since the loop below replaces them
+# Collect the flops first, since the loop below replaces them. The first
+# stage of each synchronizer stays a plain flop, so that no scan hop leaves
+# it and its output feeds the second stage alone.
 set flops {}
+set unscanned 0
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
-  if {[regexp {^DFF([HL])QNx\d+_ASAP7_75t_(\w+)$} $cell -> edge vt]} {
+  if {[regexp {_sync/stage(\\?\[\d+\\?\])?\$} [$inst getName]]} {
+    incr unscanned
+  } elseif {[regexp {^DFF([HL])QNx\d+_ASAP7_75t_(\w+)$} $cell -> edge vt]} {
     lappend flops [list $inst "SDF${edge}x1_ASAP7_75t_$vt"]
   } elseif {[string match "DFF*" $cell] || [string match "SDF*" $cell]} {
     error "scan_swap.tcl: [$inst getName] is a $cell, which has no scan twin"
@@ -45,6 +50,10 @@ foreach entry $flops {
   dict incr swapped $scan_cell
 }
 
+puts "scan_swap.tcl: $unscanned synchronizer first stages left without scan"
+if {$unscanned != 6} {
+  error "scan_swap.tcl: expected 6 synchronizer first stages, found $unscanned"
+}
 dict for {cell count} $swapped {
   puts "scan_swap.tcl: $count flops now $cell"
 }

@@ -132,6 +132,31 @@ def extract(odb_path, out_path):
                 "y": (center.yMin() + center.yMax()) / 2 / dbu,
                 "tree": clock_tree(inst.findITerm("CLK"))}
 
+    def scan_step(net, depth=0):
+        """The next scan element on a net, through repair and hold buffers."""
+        buffers = []
+        for term in net.getITerms():
+            if not term.isInputSignal():
+                continue
+            inst = term.getInst()
+            cell = inst.getMaster().getName()
+            pin = term.getMTerm().getName()
+            if (cell.startswith("SDF") and pin == "SI") or (cell.startswith("DLL") and pin == "D"):
+                return inst
+            if cell.startswith(("BUF", "HB")) and pin == "A":
+                buffers.append(inst)
+        for inst in buffers:
+            output = inst.findITerm("Y").getNet()
+            if output is None:
+                continue
+            if any(b.getName().startswith("scan_out") for b in output.getBTerms()):
+                return inst
+            if depth < 12:
+                found = scan_step(output, depth + 1)
+                if found is not None:
+                    return found
+        return None
+
     # Scan chains, traced from each scan_in port along SI and lockup D pins
     scan_flops = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
     facts["scan_flops"] = len(scan_flops)
@@ -145,24 +170,12 @@ def extract(odb_path, out_path):
             if any(bterm.getName().startswith("scan_out") for bterm in net.getBTerms()):
                 chain["end"] = next(b.getName() for b in net.getBTerms() if b.getName().startswith("scan_out"))
                 break
-            step = None
-            for term in net.getITerms():
-                if not term.isInputSignal():
-                    continue
-                inst = term.getInst()
-                cell = inst.getMaster().getName()
-                pin = term.getMTerm().getName()
-                if (cell.startswith("SDF") and pin == "SI") or (cell.startswith("DLL") and pin == "D") \
-                        or (cell.startswith("BUF") and any(b.getName().startswith("scan") for b in
-                                                         (inst.findITerm("Y").getNet().getBTerms()
-                                                          if inst.findITerm("Y").getNet() else []))):
-                    step = inst
-                    break
+            step = scan_step(net)
             if step is None or step.getName() in seen:
                 break
             seen.add(step.getName())
             cell = step.getMaster().getName()
-            if not cell.startswith("BUF"):
+            if not cell.startswith(("BUF", "HB")):
                 chain["elements"].append(element(step))
             output = "QN" if cell.startswith("SDF") else ("Q" if cell.startswith("DLL") else "Y")
             net = step.findITerm(output).getNet()

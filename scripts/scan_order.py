@@ -181,16 +181,20 @@ def bridge(chains):
     bridged = 0
     for chain_index, chain in enumerate(chains):
         position = 1
+        attempts = 0
         while position < len(chain):
             before, after = chain[position - 1], chain[position]
             if hop(before, after) <= BRIDGE_FROM:
+                attempts = 0
                 position += 1
                 continue
             best = None
             for other_index, other in enumerate(chains):
-                if other_index == chain_index:
-                    continue
                 for index in range(1, len(other) - 1):
+                    # A flop further down the same chain may also be taken, which
+                    # serves a falling-edge flop at a chain's head
+                    if other_index == chain_index and index <= position + 1:
+                        continue
                     flop = other[index]
                     if flop["falling"]:
                         continue
@@ -200,10 +204,14 @@ def bridge(chains):
                     if hop(other[index - 1], other[index + 1]) > BRIDGE_FROM:
                         continue
                     best = (cost, other_index, index)
-            if best:
+            # Check the shorter hop before the new flop again, a few times at most
+            if best and attempts < 8:
                 _, other_index, index = best
                 chain.insert(position, chains[other_index].pop(index))
                 bridged += 1
+                attempts += 1
+                continue
+            attempts = 0
             position += 1
     return bridged
 
