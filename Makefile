@@ -210,6 +210,47 @@ check-cells-cases:
 	@echo "check-cells-cases: truncated.json fails as it should"
 
 # ==============================================================================
+# Scan shift simulation
+# ==============================================================================
+
+.PHONY: scan-sim scan-sim-icarus scan-sim-cases
+
+NETLIST ?= $(RESULTS)/6_final.v
+ORDER ?= $(RESULTS)/scan_chains.txt
+SCAN_SIM_DIR = build/scan_sim
+SCAN_SIM_FLAGS ?=
+
+# Shift patterns through every chain of a netlist and check them at scan_out
+scan-sim:
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --order $(ORDER) --out $(SCAN_SIM_DIR)/netlist $(SCAN_SIM_FLAGS)
+
+# Same in Icarus, four-state with the kit's own flop models (about 12 minutes)
+scan-sim-icarus:
+	$(MAKE) --no-print-directory scan-sim SCAN_SIM_FLAGS="--simulator icarus"
+
+# Show the scan simulation failing on copies of the netlist with one chain
+# broken, on an order file that does not parse and on a missing netlist
+SCAN_CASES = $(wildcard tests/cases/scan/*.case)
+scan-sim-cases:
+	$(if $(SCAN_CASES),,$(error no cases in tests/cases/scan))
+	@for case in $(SCAN_CASES); do \
+		python3 scripts/scan_shift.py --netlist $(NETLIST) --order $(ORDER) --case $$case \
+			--out $(SCAN_SIM_DIR)/$$(basename $$case .case); status=$$?; \
+		if [ $$status -eq 0 ]; then echo "scan-sim-cases: $$case passed, but should fail"; exit 1; fi; \
+		if [ $$status -ne 1 ]; then echo "scan-sim-cases: $$case could not run"; exit 1; fi; \
+		echo "scan-sim-cases: $$case fails as it should"; \
+	done
+	@mkdir -p $(SCAN_SIM_DIR)
+	@for input in "$(NETLIST) tests/cases/scan/unparsed_order.txt" "$(SCAN_SIM_DIR)/missing.v $(ORDER)"; do \
+		set -- $$input; \
+		python3 scripts/scan_shift.py --netlist $$1 --order $$2 --out $(SCAN_SIM_DIR)/unreadable \
+			> $(SCAN_SIM_DIR)/unreadable.log; status=$$?; \
+		tail -2 $(SCAN_SIM_DIR)/unreadable.log; \
+		if [ $$status -ne 2 ]; then echo "scan-sim-cases: $$1 with $$2 did not stop as unable to run"; exit 1; fi; \
+		echo "scan-sim-cases: $$1 with $$2 cannot run, as it should"; \
+	done
+
+# ==============================================================================
 # Sign-off
 # ==============================================================================
 
@@ -227,7 +268,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 6
 
 # Each own check runs, and each failure is named at the end
-OWN_CHECKS = bumps-check check-floorplan-final check-cells-final xcheck scan-sim
+OWN_CHECKS = bumps-check check-floorplan-final check-cells-final xcheck scan-sim scan-sim-icarus scan-sim-cases
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
