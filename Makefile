@@ -83,11 +83,12 @@ cts: place
 route: cts
 	$(ORFS) route
 
-# The final report's hook is given here rather than in flow/config.mk, whose
-# content decides when the floorplan is redone
+# The final report's hook and the GDS setting are given here rather than in
+# flow/config.mk, whose content decides when the floorplan is redone. The
+# kit's SRAM models have no layout, so their cells stay empty in the GDS.
 finish: route
 	$(call redo_on_change,finish,flow/final_rc.tcl,$(RESULTS)/6_*)
-	$(ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_rc.tcl finish
+	$(ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_rc.tcl GDS_ALLOW_EMPTY='fake.*' finish
 
 # Bump feed points for the power grid's sign-off. signoff/bpu_bumps.toml is
 # committed, so that the configuration reads without a floorplan; bumps-check
@@ -132,12 +133,13 @@ timing-modes:
 		grep -E "^(mode|worst slack|tns)" $(FLOW_DIR)/timing_$$mode.log || exit 1; \
 	done
 
-# Layout picture of the placed design, committed under runs/
-LAYOUT_ODB ?= $(RESULTS)/3_5_place_dp.odb
+# Layout picture of the final design, committed under runs/
+LAYOUT_ODB ?= $(RESULTS)/6_final.odb
+LAYOUT_PNG ?= runs/layout_final.png
 layout-png:
 	BPU_LAYOUT_ODB=$(LAYOUT_ODB) BPU_LAYOUT_TSV=$(FLOW_DIR)/layout.tsv \
 		openroad -no_init -exit flow/layout_dump.tcl > $(FLOW_DIR)/layout_dump.log
-	klayout -zz -r scripts/layout_png.py -rd tsv=$(FLOW_DIR)/layout.tsv -rd png=runs/layout_place.png
+	klayout -zz -r scripts/layout_png.py -rd tsv=$(FLOW_DIR)/layout.tsv -rd png=$(LAYOUT_PNG)
 
 # ==============================================================================
 # Verification and continuous integration
