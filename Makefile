@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Flow: synthesis, floorplan, global placement
 # ==============================================================================
 
-.PHONY: synth floorplan place cts route finish early check-floorplan check-floorplan-cases bumps bumps-check timing-modes
+.PHONY: synth floorplan place cts route finish eco early check-floorplan check-floorplan-cases bumps bumps-check timing-modes
 
 # Redo a stage when the content of its inputs changes: the recipe removes the
 # stage's results, and the flow's own timestamps redo everything after it.
@@ -90,6 +90,23 @@ finish: route
 	$(call redo_on_change,finish,flow/final_rc.tcl,$(RESULTS)/6_*)
 	$(ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_rc.tcl GDS_ALLOW_EMPTY='fake.*' finish
 
+# Timing ECO on the routed database, as a flow variant of its own: the ECO
+# session writes its 6_1_fill.odb, and the flow then writes that variant's
+# final report and GDS
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/bpu/eco
+eco: finish
+	$(call redo_on_change,eco,flow/eco.tcl,$(ECO_RESULTS)/*)
+	@if [ ! $(ECO_RESULTS)/6_1_fill.odb -nt $(RESULTS)/6_final.odb ]; then \
+		mkdir -p $(ECO_RESULTS) && \
+		$(ORFS) FLOW_VARIANT=eco BPU_ECO_ODB=$(CURDIR)/$(RESULTS)/6_final.odb \
+			BPU_ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+			run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+	fi
+	@if [ ! $(ECO_RESULTS)/6_final.gds -nt $(ECO_RESULTS)/6_1_fill.odb ]; then \
+		$(ORFS) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_rc.tcl GDS_ALLOW_EMPTY='fake.*' \
+			do-6_report do-gds || exit 1; \
+	fi
+
 # Bump feed points for the power grid's sign-off. signoff/bpu_bumps.toml is
 # committed, so that the configuration reads without a floorplan; bumps-check
 # compares it with the generator's output.
@@ -134,7 +151,7 @@ timing-modes:
 	done
 
 # Layout picture of the final design, committed under runs/
-LAYOUT_ODB ?= $(RESULTS)/6_final.odb
+LAYOUT_ODB ?= $(FLOW_DIR)/results/asap7/bpu/eco/6_final.odb
 LAYOUT_PNG ?= runs/layout_final.png
 layout-png:
 	BPU_LAYOUT_ODB=$(LAYOUT_ODB) BPU_LAYOUT_TSV=$(FLOW_DIR)/layout.tsv \
@@ -217,7 +234,7 @@ check-cells-cases:
 
 .PHONY: scan-sim scan-sim-icarus scan-sim-cases
 
-NETLIST ?= $(RESULTS)/6_final.v
+NETLIST ?= $(ECO_RESULTS)/6_final.v
 ORDER ?= $(RESULTS)/scan_chains.txt
 SCAN_SIM_DIR = build/scan_sim
 SCAN_SIM_FLAGS ?=
@@ -253,6 +270,63 @@ scan-sim-cases:
 	done
 
 # ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+.PHONY: views
+
+# The views depend on the final files and not on the finish target, so that
+# make views never starts the flow. Run make finish first.
+VIEWS = build/views
+VIEWS_SOURCE = $(ECO_RESULTS)
+VIEWS_THREADS = 4
+VIEWS_CORNER_slow = WC
+VIEWS_CORNER_fast = BC
+VIEWS_ORFS = $(ORFS) NUM_CORES=$(VIEWS_THREADS) \
+	BPU_VIEW_ODB=$(CURDIR)/$(VIEWS_SOURCE)/6_final.odb \
+	BPU_VIEW_SPEF=$(CURDIR)/$(VIEWS)/bpu.spef
+
+# Build one view at a time, so that the thread count stays pinned under make -j
+.NOTPARALLEL: views
+views: $(addprefix $(VIEWS)/bpu,.gds .v .spef _scan_chains.txt .lef \
+	_slow.lib _fast.lib _func.sdc _shift.sdc _mbist.sdc)
+
+# Copy the layout, netlist and chain order of the final database
+$(VIEWS)/bpu.gds: $(VIEWS_SOURCE)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/bpu.v: $(VIEWS_SOURCE)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/bpu_scan_chains.txt: $(RESULTS)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The platform has one set of extraction rules, so the final report's SPEF
+# serves both corners
+$(VIEWS)/bpu.spef: $(VIEWS_SOURCE)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstract
+$(VIEWS)/bpu.lef: flow/views_lef.tcl $(VIEWS_SOURCE)/6_final.odb
+	@mkdir -p $(@D)
+	$(VIEWS_ORFS) BPU_VIEW_LEF=$(CURDIR)/$@ \
+		run RUN_SCRIPT=$(CURDIR)/flow/views_lef.tcl RUN_LOG_NAME_STEM=views_lef
+
+# Timing model of each corner, one corner per session
+$(VIEWS)/bpu_%.lib: flow/views_model.tcl $(SYNTH_SDC) flow/sdc/views.sdc $(VIEWS)/bpu.spef $(VIEWS_SOURCE)/6_final.odb
+	$(VIEWS_ORFS) CORNERS=$(VIEWS_CORNER_$*) BPU_VIEW_LIB=$(CURDIR)/$@ \
+		run RUN_SCRIPT=$(CURDIR)/flow/views_model.tcl RUN_LOG_NAME_STEM=views_$*
+
+# Constraints of each mode, written from the routed database
+$(VIEWS)/bpu_%.sdc: flow/views_sdc.tcl $(SYNTH_SDC) flow/sdc/views.sdc $(VIEWS)/bpu.spef $(VIEWS_SOURCE)/6_final.odb
+	$(VIEWS_ORFS) BPU_MODE=$* BPU_VIEW_SDC=$(CURDIR)/$@ \
+		run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$*
+
+# ==============================================================================
 # Sign-off
 # ==============================================================================
 
@@ -261,7 +335,8 @@ scan-sim-cases:
 # The whole flow to GDS, the hand-off views, the sign-off command and the
 # project's own checks. The own checks run even where the command fails, and
 # the target fails if either does.
-signoff: finish views
+signoff: eco
+	$(MAKE) views
 	$(MAKE) signoff-run; status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
@@ -282,9 +357,9 @@ own-checks:
 
 # Cell mix, hold buffer area and utilization of the final database
 check-cells-final:
-	python3 scripts/check_cells.py --odb $(RESULTS)/6_final.odb --check-utilization \
+	python3 scripts/check_cells.py --odb $(ECO_RESULTS)/6_final.odb --check-utilization \
 		--save $(FLOW_DIR)/cell_facts_final.json
 
 # Floorplan, grid and scan chains of the final database
 check-floorplan-final:
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(ECO_RESULTS)/6_final.odb

@@ -3,15 +3,17 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "cfg_clk"]]
 
-# The layout checks read the final database; -D stage=3_place (or another
-# saved stage) points them at an earlier one while the flow runs.
+# The layout checks read the final database of the timing ECO; -D variant=base
+# reads the routed database before it, and -D stage=3_place (or another saved
+# stage) an earlier one while the flow runs.
 [vars]
+variant = "eco"
 stage = "6_final"
 
 [files]
 synth = "build/flow/results/asap7/bpu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bpu/base/$stage.odb"
-gds = "build/flow/results/asap7/bpu/base/6_final.gds"
+odb = "build/flow/results/asap7/bpu/$variant/$stage.odb"
+gds = "build/flow/results/asap7/bpu/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
