@@ -151,7 +151,7 @@ timing-modes:
 	done
 
 # Layout picture of the final design, committed under runs/
-LAYOUT_ODB ?= $(FLOW_DIR)/results/asap7/bpu/eco/6_final.odb
+LAYOUT_ODB ?= $(RESULTS)/6_final.odb
 LAYOUT_PNG ?= runs/layout_final.png
 layout-png:
 	BPU_LAYOUT_ODB=$(LAYOUT_ODB) BPU_LAYOUT_TSV=$(FLOW_DIR)/layout.tsv \
@@ -168,7 +168,7 @@ include verify.mk
 
 # The README's test command: function checks and the flow through placement, side by side
 ci:
-	$(MAKE) model-test vectors-check check-floorplan-cases check-cells-cases xcheck xcheck-cases
+	$(MAKE) model-test vectors-check check-floorplan-cases check-cells-cases xcheck xcheck-cases $(MACRO_LIBS)
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
@@ -234,7 +234,7 @@ check-cells-cases:
 
 .PHONY: scan-sim scan-sim-icarus scan-sim-cases
 
-NETLIST ?= $(ECO_RESULTS)/6_final.v
+NETLIST ?= $(RESULTS)/6_final.v
 ORDER ?= $(RESULTS)/scan_chains.txt
 SCAN_SIM_DIR = build/scan_sim
 SCAN_SIM_FLAGS ?=
@@ -278,7 +278,7 @@ scan-sim-cases:
 # The views depend on the final files and not on the finish target, so that
 # make views never starts the flow. Run make finish first.
 VIEWS = build/views
-VIEWS_SOURCE = $(ECO_RESULTS)
+VIEWS_SOURCE = $(RESULTS)
 VIEWS_THREADS = 4
 VIEWS_CORNER_slow = WC
 VIEWS_CORNER_fast = BC
@@ -335,7 +335,7 @@ $(VIEWS)/bpu_%.sdc: flow/views_sdc.tcl $(SYNTH_SDC) flow/sdc/views.sdc $(VIEWS)/
 # The whole flow to GDS, the hand-off views, the sign-off command and the
 # project's own checks. The own checks run even where the command fails, and
 # the target fails if either does.
-signoff: eco
+signoff: finish
 	$(MAKE) views
 	$(MAKE) signoff-run; status=$$?; \
 	$(MAKE) own-checks || status=1; \
@@ -357,9 +357,9 @@ own-checks:
 
 # Cell mix, hold buffer area and utilization of the final database
 check-cells-final:
-	python3 scripts/check_cells.py --odb $(ECO_RESULTS)/6_final.odb --check-utilization \
+	python3 scripts/check_cells.py --odb $(RESULTS)/6_final.odb --check-utilization \
 		--save $(FLOW_DIR)/cell_facts_final.json
 
 # Floorplan, grid and scan chains of the final database
 check-floorplan-final:
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(RESULTS)/6_final.odb

@@ -7,9 +7,13 @@ R17). Each row gives the failing case, its severity, the fix or the reason for n
 and the test or run that covers it. A covering run named here is one of the
 testbench's runs (``+test=NAME``) or a flow or sign-off run recorded in ``runs/``.
 Every bench run named here exists and passes on the current design. The sign-off
-timing, power and IR runs named for R2, R3, R8 and R15 have not been made yet,
-because the design has not been routed; at placement the constraints of all three
-modes pass ``signoff run --early``.
+timing, power and IR runs named for R2, R3, R8 and R15 are those of the first full
+pass (``runs/first_pass.rst``). There the drop of R8 is 1.18% with the macro views
+that the fix names, and the timing of every mode at every corner was read. Setup
+misses by up to 24.4 ps on 48 endpoints at the slow corner in func and mbist (the worst
+ones end in ``u_history``; the others were not read one by one), and hold misses by up
+to 13.2 ps on input paths at the fast corner in every mode, shift included. These
+misses stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

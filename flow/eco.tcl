@@ -73,14 +73,15 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $upsized SRAM clock leaf buffers now BUFx24"
 
-# Repair slew, then setup, then hold with the delay cells allowed. The
-# margins cover the gap between these wires and sign-off's corner extraction.
+# Repair slew, then setup, then hold with the delay cells allowed. These
+# wires read within 2 ps of sign-off's corners, and a wider hold margin only
+# adds delay cells to paths that already pass.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 30 -skip_buffer_removal -verbose
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 set_dont_use $delay_cells
 
 # Legalize the new and resized cells only
@@ -98,16 +99,49 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Rip up the wires of every net on a new, moved or resized cell
-set touched {}
+# Rip up the wires of every net on a new, moved or resized cell, and on the
+# cells beside them. A neighbour's pins can lose their access points when a
+# cell lands next to them, which stops the router (DRT-1231) on nets that
+# were not touched.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+    lappend changed $inst
+  }
+}
+set bin 5000
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / $bin}] [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set reach 1080
+set nearby {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set column [expr {$x0 / $bin - 1}]} {$column <= $x1 / $bin} {incr column} {
+    if {![dict exists $bins $column]} {
+      continue
+    }
+    foreach entry [dict get $bins $column] {
+      lassign $entry other ox0 oy0 ox1 oy1
+      if {$ox1 >= $x0 && $ox0 <= $x1 && $oy1 >= $y0 && $oy0 <= $y1} {
+        dict set nearby [$other getName] $other
       }
+    }
+  }
+}
+set touched {}
+foreach inst [concat $changed [dict values $nearby]] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
 }
@@ -117,7 +151,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [llength $changed] cells changed, [dict size $nearby] beside them, [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1

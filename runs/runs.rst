@@ -18,6 +18,15 @@ macros. Figures at placement use ideal clocks and wires estimated from placement
      - DRC
      - Area (um2)
      - Record
+   * - RTL of dafc9b4, scripts of d7ce110
+     - routed (sign-off, slow and fast corners)
+     - -24.4
+     - -650
+     - -12.9
+     - 0
+     - 0
+     - 10,267 (141 of taps beside)
+     - ``first_pass.rst``
    * - RTL of abd6275, tree scripts of the commit that adds ``cts_balance.rst``
      - clock tree
      - -122.4

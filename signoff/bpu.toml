@@ -3,11 +3,11 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "cfg_clk"]]
 
-# The layout checks read the final database of the timing ECO; -D variant=base
-# reads the routed database before it, and -D stage=3_place (or another saved
-# stage) an earlier one while the flow runs.
+# The layout checks read the routed database; -D variant=eco reads the timing
+# ECO's result, and -D stage=3_place (or another saved stage) an earlier one
+# while the flow runs.
 [vars]
-variant = "eco"
+variant = "base"
 stage = "6_final"
 
 [files]
@@ -15,13 +15,18 @@ synth = "build/flow/results/asap7/bpu/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/bpu/$variant/$stage.odb"
 gds = "build/flow/results/asap7/bpu/$variant/6_final.gds"
 
+# The kit's macro Liberty carries a generated 1.345 pJ for every clock edge,
+# which the specification's per-macro power replaces. The views without those
+# power groups (scripts/strip_macro_power.py) serve every corner, as in the flow.
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+lib = { slow = "build/flow/macro_lib/fakeram_256x64.lib", typical = "build/flow/macro_lib/fakeram_256x64.lib", fast = "build/flow/macro_lib/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+lib = { slow = "build/flow/macro_lib/fakeregfile_128x64.lib", typical = "build/flow/macro_lib/fakeregfile_128x64.lib", fast = "build/flow/macro_lib/fakeregfile_128x64.lib" }
 
 [[mode]]
 name = "func"
