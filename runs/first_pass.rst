@@ -138,6 +138,27 @@ Fix
   reads 35.5 mW and 1.18% of drop (``signoff run --only macros,power,ir -D
   variant=base``), and the full run below repeats it.
 
+Second sign-off run
+-------------------
+
+The second full run, on the same database with the flow's macro views, passed the IR
+check (1.18%, 8.2 mV; 35.5 mW of which 24.8 mW in the macros) and every check that the
+first passed. It still fails setup, hold, clock slew, data slew and the two port buffers
+with the figures of the first run, which stand in ``signoff/pending``. It wrote
+``runs/signoff.csv``. The own checks (``make own-checks``) passed but for utilization:
+bump feed points equal to the generator's, floorplan and chains (longest hop 26.4 um),
+SLVT share 9.71%, hold cells 9.95% of the cell area (10,299 cells, 1,021 um2), the reset
+X check, and the scan shift simulation of ``6_final.v`` in Verilator (5 s after an 11 s
+compile) and in four-state Icarus (804 s), 12 of 12 chains each, failing on both broken
+netlists. ``make views`` wrote every hand-off view in 5 minutes.
+
+A third full run, with ``signoff/pending`` in place and without ``--record``, ended::
+
+    SIGNOFF OPEN bpu (not signed off): 26 passed; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures matched ``runs/signoff.csv`` (record: 21 of 21 items).
+
 ECO result
 ----------
 
@@ -177,6 +198,8 @@ Open and next
   of being hung on a leaf afterwards, so that no ECO has to upsize those leaves.
 * Port buffers for the scan ports belong in the stitch step, not in the ECO.
 * The scan chain file keeps the coordinates of global placement.
+* Fill is filler and decap cells only. The platform has no metal density fill rules, so
+  no metal fill was drawn; sign-off's DRC passes without it.
 * The ECO's routing needs a way past ``DRT-1231``: pin access computed again for every
   cell near a change before the router starts, or all signal wires destroyed and routed
   again on the kept guides. Better still, the fixes belong in the flow itself: port

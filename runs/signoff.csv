@@ -1,0 +1,20 @@
+name,figure,value
+bpu,bench_cycles,4024
+bpu,bench_handoff_cycles,2
+bpu,bench_mbist_end_ns,3849.3
+bpu,bench_mbist_start_ns,1057.3
+bpu,bench_peak_blocks_per_100_cycles,200
+bpu,bench_sustained_blocks_per_100_cycles,66.1
+bpu,cell_area_um2,10267.4
+bpu,core_area_um2,29118
+bpu,die_area_um2,30044.1
+bpu,excepted_endpoints,312
+bpu,exceptions,14
+bpu,hold_slack_ns,-0.013192
+bpu,max_delays_ns,1.0667
+bpu,period_ns,1.0667
+bpu,power_mw,35.5082
+bpu,setup_slack_ns,-0.024366
+bpu,synth_cells,60843
+bpu,timed_endpoints,88502
+bpu,wire_length_um,499699
