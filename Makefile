@@ -3,8 +3,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 NUM_CORES = 8
+ROUTE_CORES = 12
 FLOW_DIR = build/flow
 RESULTS = $(FLOW_DIR)/results/asap7/bpu/base
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/bpu/eco
+# The final database is the timing ECO's
+FINAL = $(ECO_RESULTS)
 STAMPS = $(FLOW_DIR)/stamps
 MACRO_LIBS = $(FLOW_DIR)/macro_lib/fakeram_256x64.lib $(FLOW_DIR)/macro_lib/fakeregfile_128x64.lib
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
@@ -69,7 +73,7 @@ place: floorplan
 # hold (4_2_shift_hold) and func setup once more (4_3_func_setup), which
 # becomes 4_cts.odb for routing
 cts: place
-	$(call redo_on_change,cts,flow/cts_setup.tcl flow/cts_repair.tcl flow/cts_shift_hold.tcl flow/cts_func_setup.tcl,$(RESULTS)/4_*)
+	$(call redo_on_change,cts,flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/scan_stitch.tcl scripts/scan_order.py flow/cts_shift_hold.tcl flow/cts_func_setup.tcl,$(RESULTS)/4_*)
 	$(ORFS) 4_1_cts
 	@if [ ! $(RESULTS)/4_3_func_setup.odb -nt $(RESULTS)/4_1_cts.odb ]; then \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
@@ -81,7 +85,7 @@ cts: place
 
 # Global and detailed routing, fill cells, final report and GDS
 route: cts
-	$(ORFS) route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 # The final report's hook and the GDS setting are given here rather than in
 # flow/config.mk, whose content decides when the floorplan is redone. The
@@ -93,14 +97,16 @@ finish: route
 # Timing ECO on the routed database, as a flow variant of its own: the ECO
 # session writes its 6_1_fill.odb, and the flow then writes that variant's
 # final report and GDS
-ECO_RESULTS = $(FLOW_DIR)/results/asap7/bpu/eco
 eco: finish
-	$(call redo_on_change,eco,flow/eco.tcl,$(ECO_RESULTS)/*)
+	$(call redo_on_change,eco,flow/eco.tcl flow/eco_route.tcl,$(ECO_RESULTS)/*)
 	@if [ ! $(ECO_RESULTS)/6_1_fill.odb -nt $(RESULTS)/6_final.odb ]; then \
-		mkdir -p $(ECO_RESULTS) && \
-		$(ORFS) FLOW_VARIANT=eco BPU_ECO_ODB=$(CURDIR)/$(RESULTS)/6_final.odb \
+		mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/eco_route_stopped && \
+		{ $(ORFS) FLOW_VARIANT=eco BPU_ECO_ODB=$(CURDIR)/$(RESULTS)/6_final.odb \
 			BPU_ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
-			run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+			run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		|| { test -f $(ECO_RESULTS)/eco_route_stopped && \
+			$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) \
+				run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route; }; } || exit 1; \
 	fi
 	@if [ ! $(ECO_RESULTS)/6_final.gds -nt $(ECO_RESULTS)/6_1_fill.odb ]; then \
 		$(ORFS) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_rc.tcl GDS_ALLOW_EMPTY='fake.*' \
@@ -151,7 +157,7 @@ timing-modes:
 	done
 
 # Layout picture of the final design, committed under runs/
-LAYOUT_ODB ?= $(RESULTS)/6_final.odb
+LAYOUT_ODB ?= $(FINAL)/6_final.odb
 LAYOUT_PNG ?= runs/layout_final.png
 layout-png:
 	BPU_LAYOUT_ODB=$(LAYOUT_ODB) BPU_LAYOUT_TSV=$(FLOW_DIR)/layout.tsv \
@@ -163,6 +169,7 @@ layout-png:
 # ==============================================================================
 
 include verify.mk
+include $(wildcard mk/*.mk)
 
 .PHONY: ci ci-function ci-flow layout-png
 
@@ -234,8 +241,8 @@ check-cells-cases:
 
 .PHONY: scan-sim scan-sim-icarus scan-sim-cases
 
-NETLIST ?= $(RESULTS)/6_final.v
-ORDER ?= $(RESULTS)/scan_chains.txt
+NETLIST ?= $(FINAL)/6_final.v
+ORDER ?= $(FLOW_DIR)/scan_chains_final.txt
 SCAN_SIM_DIR = build/scan_sim
 SCAN_SIM_FLAGS ?=
 
@@ -278,7 +285,7 @@ scan-sim-cases:
 # The views depend on the final files and not on the finish target, so that
 # make views never starts the flow. Run make finish first.
 VIEWS = build/views
-VIEWS_SOURCE = $(RESULTS)
+VIEWS_SOURCE = $(FINAL)
 VIEWS_THREADS = 4
 VIEWS_CORNER_slow = WC
 VIEWS_CORNER_fast = BC
@@ -300,9 +307,9 @@ $(VIEWS)/bpu.v: $(VIEWS_SOURCE)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/bpu_scan_chains.txt: $(RESULTS)/scan_chains.txt
+$(VIEWS)/bpu_scan_chains.txt: scripts/scan_chains_final.py $(VIEWS_SOURCE)/6_final.odb
 	@mkdir -p $(@D)
-	cp $< $@
+	$(MAKE) --no-print-directory scan-chains-final SCAN_FINAL_ODB=$(VIEWS_SOURCE)/6_final.odb SCAN_FINAL_ORDER=$@
 
 # The platform has one set of extraction rules, so the final report's SPEF
 # serves both corners
@@ -335,7 +342,7 @@ $(VIEWS)/bpu_%.sdc: flow/views_sdc.tcl $(SYNTH_SDC) flow/sdc/views.sdc $(VIEWS)/
 # The whole flow to GDS, the hand-off views, the sign-off command and the
 # project's own checks. The own checks run even where the command fails, and
 # the target fails if either does.
-signoff: finish
+signoff: eco
 	$(MAKE) views
 	$(MAKE) signoff-run; status=$$?; \
 	$(MAKE) own-checks || status=1; \
@@ -345,7 +352,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 6
 
 # Each own check runs, and each failure is named at the end
-OWN_CHECKS = bumps-check check-floorplan-final check-cells-final xcheck scan-sim scan-sim-icarus scan-sim-cases
+OWN_CHECKS = bumps-check check-floorplan-final check-cells-final xcheck scan-chains-final scan-sim scan-sim-icarus scan-sim-cases
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -357,9 +364,9 @@ own-checks:
 
 # Cell mix, hold buffer area and utilization of the final database
 check-cells-final:
-	python3 scripts/check_cells.py --odb $(RESULTS)/6_final.odb --check-utilization \
+	python3 scripts/check_cells.py --odb $(FINAL)/6_final.odb --check-utilization \
 		--save $(FLOW_DIR)/cell_facts_final.json
 
 # Floorplan, grid and scan chains of the final database
 check-floorplan-final:
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(FINAL)/6_final.odb

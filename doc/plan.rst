@@ -163,9 +163,13 @@ end of the flow:
   from the scan netlist to routing on ASAP7
 * macros: 5,618 um2
 
-That gives (8,772 x 1.12 + 5,618) / 0.53 = 29,140 um2, so the core is 341.28 um by
-85.32 um (6,320 sites by 316 rows) and the die, with a 1.08 um margin, is 343.44 um by
-87.48 um. At global placement the utilization is 49.8%.
+That gave (8,772 x 1.12 + 5,618) / 0.53 = 29,140 um2 for the first routed pass, whose
+core of 341.28 um by 85.32 um ended at 55.0% with 10,267 um2 of cells, 141 um2 of taps
+and the macros. The outline is therefore sized from that pass: (10,267 + 141 + 5,618)
+/ 0.53 = 30,238 um2 at 4:1 gives a core of 347.814 um by 86.94 um (6,441 sites by 322
+rows) and, with the 1.08 um margin, a die of 349.974 um by 89.10 um, or 31,183 um2. The
+cell area must not grow past the first pass's, so closure takes its room from fewer
+hold cells (see Clock trees and Scan).
 
 All 14 macros sit in one row flush with the south core edge. Their signal pins lie on
 M4 along the west edge of each macro and their supply pins are full-width M4 stripes,
@@ -237,26 +241,38 @@ scan hop. The 12 chains are stitched after global placement, ordered by position
 each chain runs east in one lane and back west in the next, so that both its ends sit
 on the west edge. ``SDFHx1`` has only an inverted output, so each chain
 inverts at every stage. A ``DLLx1`` lockup latch is inserted wherever a chain passes
-from one clock tree to another (``clk``, ``cfg_clk``, ``tck``). The flow writes the chain
-order as a hand-off file (``scan_chains.txt`` beside the placed database). Clock gates are
-``ICGx1`` cells with their test enable on ``scan_en``.
+from one clock tree to another (``clk``, ``cfg_clk``, ``tck``). Clock gates are ``ICGx1`` cells with their test enable on ``scan_en``.
+
+Once the clock trees are built, the chains are taken apart and stitched again, each
+flop ordered as if it stood at the centre of its clock leaf, so that a chain takes the
+flops of one leaf in a row. A hop inside one leaf needs no hold cell, while nearly
+every hop between two leaves does, because the Liberty view of ``SDFHx1`` times hold at
+SI in every mode and the skew between leaves exceeds the margin of clock-to-output over
+hold. Flops beside the macros keep their own places, and long hops are mended by
+reversing a stretch of the chain. The chain-order hand-off file is traced from the final
+database (``scripts/scan_chains_final.py``).
 
 Clock trees
 -----------
 
+Before the tree is built, each queue-entry clock gate, which drives 311 registers that
+the placer spreads along the bit slices over some 225 um, is split into eight gates of
+about 40 registers, cut by x and each placed at its registers' centre. With one gate
+per entry, every gate had a tree of its own across the block and the free registers
+were delayed to match it, so the ``clk`` tree had 13 levels to its free registers.
+
 The ``clk`` tree is built by the flow's tree builder with levels balanced and
 ``BUFx12`` buffers, with clock wires estimated on M5. The SRAM clock pins are taken
-off ``clk`` before the tree is built and joined to the nearest leaf of the register
-tree after it, so that the macros are clocked with the registers that drive their
-address pins instead of with the clock gates. The two test clock muxes are moved to
-the start of the delay chain that latency balancing puts in front of them, and that
-chain is removed. A chain of ``BUFx12`` cells then goes between the ``cfg_clk`` mux and
-its tree, as many as bring the mean slow-corner arrival at the ``cfg_clk`` registers
-nearest to that at the ``clk`` registers. The delay counts in both modes, because the
-mux passes either the ``cfg_clk`` port or ``clk``. Without it a ``cfg_clk`` falling edge,
-which falls on a ``clk`` rising edge, reached the lockup latches some 300 ps before
-``clk`` reached the next register of the chain. The ``tck`` tree is not balanced, since
-``tck`` is asynchronous in the functional mode and the lockup latches cover shift. The
-queue-entry clock gates each drive about 311
-registers spread over the block and are not balanced beyond what the tree builder
-does. The state of the tree and of hold repair is recorded in ``runs/``.
+off ``clk`` before the tree is built, so that the tree builder does not put them on
+one tree with the clock gates, and each macro is then clocked by a ``BUFx12`` of its
+own beside its pin edge, fed from the net that feeds the nearest leaf of the register
+tree. The macro thus sits at the leaves' level and loads no register leaf. The two
+test clock muxes are moved to the start of the delay chain that latency balancing puts
+in front of them, and that chain is removed. A chain of ``BUFx12`` cells then goes
+between the ``cfg_clk`` mux and its tree, as many as bring the mean slow-corner arrival
+at the ``cfg_clk`` registers nearest to that at the ``clk`` registers. The delay counts
+in both modes, because the mux passes either the ``cfg_clk`` port or ``clk``. Without it
+a ``cfg_clk`` falling edge, which falls on a ``clk`` rising edge, reached the lockup
+latches some 300 ps before ``clk`` reached the next register of the chain. The ``tck``
+tree is not balanced, since ``tck`` is asynchronous in the functional mode and the
+lockup latches cover shift. The state of the tree and of hold repair is recorded in ``runs/``.

@@ -31,12 +31,12 @@ export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1066.7
 
-# Floorplan: core 4:1 from the first synthesis area at 53 % utilization
+# Floorplan: core 4:1, 53 % utilization at the first routed pass's cell area
 export DIE_AREA = 0 0 $(BPU_DIE_WIDTH) $(BPU_DIE_HEIGHT)
 export CORE_AREA = $(BPU_CORE_MARGIN) $(BPU_CORE_MARGIN) $(BPU_CORE_EAST) $(BPU_CORE_NORTH)
 BPU_CORE_MARGIN = 1.08
-BPU_CORE_WIDTH = 341.28
-BPU_CORE_HEIGHT = 85.32
+BPU_CORE_WIDTH = 347.814
+BPU_CORE_HEIGHT = 86.94
 BPU_CORE_EAST := $(shell echo "$(BPU_CORE_MARGIN) + $(BPU_CORE_WIDTH)" | bc)
 BPU_CORE_NORTH := $(shell echo "$(BPU_CORE_MARGIN) + $(BPU_CORE_HEIGHT)" | bc)
 BPU_DIE_WIDTH := $(shell echo "2 * $(BPU_CORE_MARGIN) + $(BPU_CORE_WIDTH)" | bc)
@@ -56,6 +56,12 @@ export POST_PDN_TCL = $(BPU_ROOT)/flow/pdn_check.tcl
 export POST_FLOORPLAN_TCL = $(BPU_ROOT)/flow/scan_swap.tcl
 export MAX_ROUTING_LAYER = M7
 
+# Repair margins for every stage. Routed setup read 24 ps worse than the
+# global route's estimate, and routed slew on long nets 14 % over the estimate.
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL = $(BPU_ROOT)/flow/scan_stitch.tcl
@@ -67,3 +73,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BPU_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(BPU_ROOT)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Inputs' hold paths read 23 ps worse at sign-off than at the tree's repair,
+# where the port budget's reference register was chosen on estimated wires
+export BPU_INPUT_HOLD_MARGIN = 25

@@ -12,6 +12,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 set ::clock_tree_built 1
+set ::bpu_input_hold_margin $::env(BPU_INPUT_HOLD_MARGIN)
 read_sdc $::env(BPU_SDC_DIR)/func.sdc
 estimate_parasitics -placement
 puts "cts_func_setup: before repair"
@@ -21,7 +22,7 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
 

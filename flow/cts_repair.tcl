@@ -1,7 +1,9 @@
 # Timing repair after the clock tree
 
-# Hang each SRAM clock pin on the nearest leaf of the register tree, so that
-# the SRAMs are clocked with the free registers and not with the clock gates
+# Clock each SRAM from a buffer of its own, fed from the net that feeds the
+# nearest register leaf, so that it sits at the leaves' level of the register
+# tree. Hung on a leaf itself, an SRAM's clock pins slowed that leaf's edge
+# past the clock slew limit.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -15,7 +17,7 @@ foreach inst [$block getInsts] {
   }
   foreach load [$net getITerms] {
     if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
-      lappend leaves [list $net {*}[$inst getLocation]]
+      lappend leaves [list [[$inst findITerm A] getNet] {*}[$inst getLocation]]
       break
     }
   }
@@ -24,12 +26,19 @@ puts "cts_repair: [llength $leaves] register leaves to choose from"
 if {[llength $leaves] == 0} {
   error "no leaf of the register tree found"
 }
+set sram_pins {}
 foreach pin $::bpu_macro_clock_pins {
   lassign $pin inst_name mterm_name
-  set iterm [[$block findInst $inst_name] findITerm $mterm_name]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend sram_pins $inst_name $mterm_name
+}
+set clock_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_index 0
+dict for {inst_name mterm_names} $sram_pins {
+  set macro [$block findInst $inst_name]
+  set macro_box [$macro getBBox]
+  set pin_box [[$macro findITerm [lindex $mterm_names 0]] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_distance 1e30
   foreach leaf $leaves {
@@ -40,10 +49,34 @@ foreach pin $::bpu_macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts_repair: %s/%s on %s, %.1f um" $inst_name $mterm_name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  # Place the buffer just outside the macro's pin edge
+  set buffer [odb::dbInst_create $block $clock_buffer_master "clkbuf_sram_$sram_index"]
+  set sram_net [odb::dbNet_create $block "clk_sram_$sram_index"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $sram_net
+  foreach mterm_name $mterm_names {
+    [$macro findITerm $mterm_name] connect $sram_net
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set buffer_x [expr {[$macro_box xMin] - 3 * $dbu}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $dbu}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  puts [format "cts_repair: %s (%s) on clkbuf_sram_%d from %s, leaf %.1f um away" $inst_name $mterm_names \
+    $sram_index [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr sram_index
 }
+detailed_placement
+
+# Stitch the scan chains again in the order of the clock leaves
+source $::env(BPU_ROOT)/flow/scan_restitch.tcl
+detailed_placement
 
 # Move the clock muxes' clk inputs from the end of the delay chain that the
 # tree builder put in front of them to the chain's start, and remove the
@@ -115,6 +148,7 @@ $cfg_clk_input connect [[$block findBTerm clk] getNet]
 # The shift constraints cannot follow in this session, because a port delay
 # with a reference pin cannot be replaced.
 set ::clock_tree_built 1
+set ::bpu_input_hold_margin $::env(BPU_INPUT_HOLD_MARGIN)
 read_sdc $::env(BPU_SDC_DIR)/func.sdc
 estimate_parasitics -placement
 

@@ -9,6 +9,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 set ::clock_tree_built 1
+set ::bpu_input_hold_margin $::env(BPU_INPUT_HOLD_MARGIN)
 read_sdc $::env(BPU_SDC_DIR)/shift.sdc
 estimate_parasitics -placement
 puts "cts_shift_hold: before repair"

@@ -13,7 +13,8 @@ LANE_COLUMN = 8.0
 
 
 def read_placement(path):
-    """Read 'core x0 y0 x1 y1', 'macro x0 y0 x1 y1' and 'flop name x y tree falling' lines."""
+    """Read 'core x0 y0 x1 y1', 'macro x0 y0 x1 y1' and 'flop name x y tree falling' lines.
+    A flop line may end in 'leaf real_x real_y', where x and y are the place to order by."""
     core = None
     macros = []
     flops = []
@@ -27,8 +28,13 @@ def read_placement(path):
             elif fields[0] == "macro":
                 macros.append([float(value) for value in fields[1:5]])
             elif fields[0] == "flop":
-                flops.append({"name": fields[1], "x": float(fields[2]), "y": float(fields[3]),
-                              "tree": fields[4], "falling": fields[5] == "1"})
+                flop = {"name": fields[1], "x": float(fields[2]), "y": float(fields[3]),
+                        "tree": fields[4], "falling": fields[5] == "1"}
+                if len(fields) == 9:
+                    flop.update(leaf=fields[6], real_x=float(fields[7]), real_y=float(fields[8]))
+                elif len(fields) != 6:
+                    raise ValueError(f"{path}: cannot parse '{line.rstrip()}'")
+                flops.append(flop)
     if core is None or not flops:
         raise ValueError(f"{path}: no core or no flops")
     return core, macros, flops
@@ -176,6 +182,58 @@ def build_chains(core, macros, flops, chain_count):
     return chains
 
 
+def walk_leaves(chains):
+    """Take each run of one leaf's flops from the flop nearest to where the chain
+    stands, and move every flop to its real place."""
+    for chain in chains:
+        order = []
+        position = 0
+        while position < len(chain):
+            end = position
+            while end < len(chain) and chain[end].get("leaf") == chain[position].get("leaf"):
+                end += 1
+            members = chain[position:end]
+            while members:
+                if order:
+                    last = order[-1]
+                    following = min(members, key=lambda flop: abs(flop["real_x"] - last["real_x"]) + abs(flop["real_y"] - last["real_y"]))
+                else:
+                    following = members[0]
+                members.remove(following)
+                order.append(following)
+            position = end
+        chain[:] = order
+    for chain in chains:
+        for flop in chain:
+            flop["x"], flop["y"] = flop["real_x"], flop["real_y"]
+
+
+def reverse_long_hops(chains, reach=300):
+    """Mend a long hop by reversing the stretch of chain after or before it, where
+    the stretch's two new end hops are short."""
+    mended = 0
+    for chain in chains:
+        for position in range(len(chain) - 1):
+            if hop(chain[position], chain[position + 1]) <= BRIDGE_FROM:
+                continue
+            for end in range(position + 2, min(len(chain), position + reach)):
+                after = hop(chain[position + 1], chain[end + 1]) if end + 1 < len(chain) else 0.0
+                if max(hop(chain[position], chain[end]), after) <= BRIDGE_FROM and not chain[end]["falling"]:
+                    chain[position + 1:end + 1] = chain[position + 1:end + 1][::-1]
+                    mended += 1
+                    break
+            else:
+                for start in range(position - 1, max(0, position - reach), -1):
+                    if chain[start]["falling"]:
+                        break
+                    before = hop(chain[start - 1], chain[position]) if start > 0 else 0.0
+                    if start > 0 and max(before, hop(chain[start], chain[position + 1])) <= BRIDGE_FROM:
+                        chain[start:position + 1] = chain[start:position + 1][::-1]
+                        mended += 1
+                        break
+    return mended
+
+
 def bridge(chains):
     """Shorten each long hop with a flop of another chain that lies between its ends."""
     bridged = 0
@@ -318,10 +376,32 @@ def main():
 
     core, macros, flops = read_placement(args.placement)
     print(f"scan_order: {len(flops)} flops, {len(macros)} macros, {args.chains} chains", flush=True)
+    # Flops beside the macros keep their own places, since their lanes and
+    # pockets follow the macro row
+    leaf_order = all("leaf" in flop for flop in flops)
+    if leaf_order:
+        halo = 1.0
+        row_top = max((macro[3] for macro in macros), default=core[1]) + halo
+
+        def region(x, y):
+            if y >= row_top:
+                return "above"
+            over = [index for index, macro in enumerate(macros) if macro[0] - halo <= x <= macro[2] + halo]
+            return ("roof", over[0]) if over else ("pocket", sum(1 for macro in macros if macro[2] + halo < x))
+
+        for flop in flops:
+            if region(flop["x"], flop["y"]) != region(flop["real_x"], flop["real_y"]):
+                flop["x"], flop["y"] = flop["real_x"], flop["real_y"]
     chains = build_chains(core, macros, flops, args.chains)
+    reversed_stretches = 0
+    if leaf_order:
+        walk_leaves(chains)
+        reversed_stretches = reverse_long_hops(chains)
     bridged = bridge(chains)
     relocated = relocate(chains)
     moved = rebalance(chains)
+    if leaf_order:
+        reversed_stretches += reverse_long_hops(chains)
 
     placed = sum(len(chain) for chain in chains)
     if placed != len(flops) or len({flop["name"] for chain in chains for flop in chain}) != len(flops):
@@ -330,6 +410,9 @@ def main():
     lengths = [len(chain) for chain in chains]
     print(f"scan_order: lengths {lengths}, {bridged} hops bridged, {relocated} flops relocated, {moved} moved to balance")
     print(f"scan_order: longest hop {max(hops):.1f} um, {sum(1 for value in hops if value > HOP_LIMIT)} over {HOP_LIMIT:.0f} um")
+    if leaf_order:
+        changes = sum(1 for chain in chains for first, second in zip(chain, chain[1:]) if first["leaf"] != second["leaf"])
+        print(f"scan_order: {reversed_stretches} stretches reversed, {changes} hops between clock leaves")
 
     with open(args.order, "w") as out:
         for index, chain in enumerate(chains):

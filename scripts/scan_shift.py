@@ -71,7 +71,8 @@ def element_kind(cell):
 
 
 def read_order(path):
-    """Read 'chain position instance cell clock x_um y_um' lines."""
+    """Read 'chain position instance cell clock x_um y_um' lines, with or without the
+    four columns 'unit leaf edge lockup' of the order traced in the final database."""
     if not path.is_file():
         raise CouldNotRun(f"no chain order file {path}")
     chains = {}
@@ -81,7 +82,7 @@ def read_order(path):
             continue
         fields = text.split()
         try:
-            if len(fields) != 7:
+            if len(fields) not in (7, 11):
                 raise ValueError
             chain, position = int(fields[0]), int(fields[1])
             float(fields[5]), float(fields[6])

@@ -92,3 +92,10 @@ max = 4
 
 [[goal]]
 figure = "bench_sustained_blocks_per_100_cycles"   # over the whole workload window; recorded, bounded by segment handoff
+
+# Outline, fixed at RTL freeze: 53% utilization of cells, taps and macros at the
+# cell area of the first routed pass gives a core of 347.814 x 86.94 um and a die
+# of 349.974 x 89.10 um.
+[[goal]]
+figure = "die_area_um2"
+max = 31183

@@ -3,11 +3,11 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "cfg_clk"]]
 
-# The layout checks read the routed database; -D variant=eco reads the timing
-# ECO's result, and -D stage=3_place (or another saved stage) an earlier one
-# while the flow runs.
+# The layout checks read the timing ECO's result; -D variant=base reads the
+# routed database before it, and -D stage=3_place (or another saved stage) an
+# earlier one while the flow runs.
 [vars]
-variant = "base"
+variant = "eco"
 stage = "6_final"
 
 [files]

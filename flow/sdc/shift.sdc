@@ -24,6 +24,9 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set_input_delay {*}$shift -max 4000 $timed_inputs
-set_input_delay {*}$shift -min 0 $timed_inputs
+if {![info exists ::bpu_input_hold_margin]} {
+  set ::bpu_input_hold_margin 0
+}
+set_input_delay {*}$shift -min [expr {-$::bpu_input_hold_margin}] $timed_inputs
 set_output_delay {*}$shift -max 4000 [all_outputs]
 set_output_delay {*}$shift -min 0 [all_outputs]
