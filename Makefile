@@ -175,7 +175,7 @@ include $(wildcard mk/*.mk)
 
 # The README's test command: function checks and the flow through placement, side by side
 ci:
-	$(MAKE) model-test vectors-check check-floorplan-cases check-cells-cases xcheck xcheck-cases $(MACRO_LIBS)
+	$(MAKE) model-test vectors-check check-floorplan-cases check-cells-cases xcheck xcheck-cases tap-sequence-cases $(MACRO_LIBS)
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
