@@ -235,8 +235,18 @@ puts "scan_stitch.tcl: $chain_count chains of {$lengths} flops, spread $spread"
 puts "scan_stitch.tcl: $lockups lockup latches, longest hop [format %.1f $longest] um, $long_hops hops over 30 um"
 puts "scan_stitch.tcl: order written to $order_path"
 
-# Give each scan input a buffer at its port. Ports were buffered before the
-# chains existed, when scan_in[0] fed a tie-off and scan_en was held at 0.
+# Buffer the scan_en tree. The flow's constraints hold it at 0, so the
+# flow's own repair leaves alone this net with one load per flop.
+if {!$leaf_order} {
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Give each scan input a buffer at its port, ahead of the tree above. Ports
+# were buffered before the chains existed, when scan_in[0] fed a tie-off and
+# scan_en was held at 0.
 set port_buffer_master "BUFx4_ASAP7_75t_$flavour"
 estimate_parasitics -placement
 set port_buffers 0
@@ -261,12 +271,3 @@ foreach port $scan_inputs {
   incr port_buffers
 }
 puts "scan_stitch.tcl: $port_buffers scan inputs given a port buffer"
-
-# Buffer the scan_en tree behind its port buffer. The flow's constraints hold
-# it at 0, so the flow's own repair leaves alone this net with one load per flop.
-if {!$leaf_order} {
-  unset_case_analysis [get_ports scan_en]
-  estimate_parasitics -placement
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
-}
