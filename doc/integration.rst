@@ -8,8 +8,8 @@ edge. It holds 14 SRAM macros in one row along the south edge. The ports and the
 behaviour are specified in the interface document (``doc/interface.rst``), the structure
 in the plan (``doc/plan.rst``), and the TAP and memory BIST in ``doc/tap.rst``.
 
-The block is not signed off. Its layout figures below come from the first routed pass
-(``runs/first_pass.rst``), and the limits of that pass are listed under `Known limits`_.
+The block is not signed off. Its layout figures below come from the first closure pass
+(``runs/closure.rst``), and what it still misses is listed under `Known limits`_.
 
 Clocks
 ------
@@ -34,9 +34,9 @@ Clocks
 ``clk`` and ``cfg_clk`` are timed as one related pair, and a path between them gets one
 ``clk`` period. The block does not divide or align ``cfg_clk`` itself, so the two must
 arrive edge-aligned at the ports. Inside, the flow delays the ``cfg_clk`` tree to match
-the ``clk`` tree. In the first routed pass (``runs/first_pass.rst``) this took a chain
-of 17 ``BUFx12`` cells, and the mean arrival at the registers is 455.9 ps for ``clk``
-and 490.6 ps for ``cfg_clk`` at the slow corner. These insertion delays are estimates,
+the ``clk`` tree. In the closure pass (``runs/closure.rst``) this took a chain of 14
+``BUFx12`` cells, and the mean arrival at the registers is 384.1 ps for ``clk`` and
+420.0 ps for ``cfg_clk`` at the slow corner. These insertion delays are estimates,
 because the SRAM clock pin loads come from the typical-only macro view. Every signal
 between ``tck`` and ``clk`` crosses through a two-flop synchronizer, or is held stable
 and qualified by one, so ``tck`` needs no relation to the other two.
@@ -140,8 +140,8 @@ output register enable and queue read pointer in the same cycle) and ``axi_bread
 
 Because the budgets count from the mean arrival, sign-off also holds every register on a
 port path within 5% of the clock period of that mean, which is 53 ps for ``clk`` and 107
-ps for ``cfg_clk``. The first routed pass (``runs/first_pass.rst``) uses 31 ps of the
-``clk`` window and 13 ps of the ``cfg_clk`` window. For the chip's own timing, use the
+ps for ``cfg_clk``. The closure pass (``runs/closure.rst``) uses 38.8 ps of the ``clk``
+window and 12 ps of the ``cfg_clk`` window. For the chip's own timing, use the
 block's Liberty models rather than the budgets.
 
 Pins
@@ -197,24 +197,19 @@ Outline and macros
    :header-rows: 1
 
    * - Figure
-     - First routed pass (``runs/first_pass.rst``)
-     - Target outline
+     - Closure pass (``runs/closure.rst``)
    * - die
-     - 343.44 x 87.48 um (30,044 um2)
      - 349.974 x 89.10 um (31,183 um2)
    * - core
-     - 341.28 x 85.32 um, 316 rows
      - 347.814 x 86.94 um, 322 rows
    * - utilization of cells, taps and macros
-     - 55.0% (10,267, 141 and 5,618 um2)
-     - 53.0% at the same cell area
+     - 50.5% (9,512, 142 and 5,618 um2)
    * - placed and routed cells, taps and fill aside
-     - 71,386
-     -
+     - 63,507
 
 The core margin is 1.08 um on every side. The locked limits hold the target die area
-(``die_area_um2`` at most 31,183) as a goal. The views described below are all from the
-first routed pass, at the old outline.
+(``die_area_um2`` at most 31,183) as a goal, which the closure pass meets. The views
+described below are written by ``make views`` from the final database.
 
 The 14 macros stand in one row flush with the south core edge, each with a 1 um halo and
 placed by ``flow/macros.tcl``, unrotated or mirrored (R0 or MY) and never rotated. The
@@ -298,21 +293,20 @@ Signals route on M1 to M7. The grid is written in ``flow/pdn.tcl``.
      - mesh, VDD and VSS 4 um apart
      - 1.6 um, 8 um
 
-The block's supply pins are its M9 straps (44 for each net at the old outline). The mesh
+The block's supply pins are its M9 straps (43 for VDD and 44 for VSS). The mesh
 is meant to be fed from bumps on a 50 um pitch on the chip's grid, counted from the
 block's die origin, with 16 um pads and VDD and VSS alternating in a checkerboard (VDD
 where the column and row numbers add up to an even number, so VDD at the origin). Place
 the block so that its origin falls on a VDD bump position of the chip's grid. Sign-off
 feeds each net at every point where its own M9 strap crosses its own M8 strap under one
 of its pads. ``scripts/bump_sources.py`` finds those points on the floorplan and writes
-``signoff/bpu_bumps.toml`` (19 VDD and 20 VSS points at the old outline). ``make
-bumps-check`` compares the file with the floorplan, and it must be written again
-(``make bumps``) for the target outline.
+``signoff/bpu_bumps.toml`` (19 VDD and 20 VSS points, the same at both outlines).
+``make bumps-check`` compares the file with the floorplan.
 
 The heaviest load is the memory BIST, with all 14 macros under March C- at the core
-clock. In the first routed pass (``runs/first_pass.rst``) the block draws 35.5 mW over
-the BIST window of the testbench's ``mbist`` run, 24.8 mW of it in the macros, and the
-static drop at that power is 1.18% (8.2 mV) on the worse rail. Both figures are
+clock. In the closure pass (``runs/closure.rst``) the block draws 36.2 mW over the BIST
+window of the testbench's ``mbist`` run, 24.8 mW of it in the macros, and the static drop
+at that power is 1.10% (7.7 mV) on the worse rail. Both figures are
 estimates, because the macros' power is the specification's 2.0 mW for each
 ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_128x64`` added to their
 typical-only view. The limit is 2.4% at the BIST power, which is the specification's 3%
@@ -418,20 +412,18 @@ serves at every corner, so those arcs are estimates.
 Known limits
 ------------
 
-* The block is not signed off. The sign-off of the first routed pass
-  (``runs/first_pass.rst``) ends open. Setup misses by 24.4 ps at the slow corner on 48
-  endpoints, hold by 12.9 ps at the fast corner in the functional and BIST modes and by
-  13.2 ps in scan shift. Clock slew reaches 76.9 ps against 60 ps beside the SRAM clock
-  pins, data slew 364.8 ps against 320 ps on SRAM address registers, and ``scan_en`` and
-  ``scan_in[0]`` have no port buffer. A timing ECO that repairs these does not route
-  yet.
-* Utilization is 55.0% against 53%. The target outline above is not built yet, and every
-  view, pin position and bump point will change with it.
+* The block is not signed off. On the routed database of the closure pass
+  (``runs/closure.rst``) setup misses by 3.9 ps at the slow corner on one endpoint, and
+  the test enables of the split clock gates reach 0.90 ns of slew against 0.32 ns. A
+  timing ECO that repairs both had not finished routing. Hold, clock slew, port buffers
+  and the outline pass.
+* If ``rst_n`` is released while the TAP's flops are still unknown, before ``trst_n``
+  has passed its synchronizer, a four-state simulation carries the unknown
+  Test-Logic-Reset flag into the BIST controller. Apply ``trst_n`` with ``rst_n`` at
+  power-up, as the reset order above does.
 * All timing, the timing models, the macros' power and the IR drop rest on the kit's
   SRAM Liberty, which has one typical characterization used at every corner, so they are
   estimates.
-* In the first routed pass the chain order file keeps the coordinates of global
-  placement.
 * No metal fill is drawn.
 * The TAP's IDCODE has a zero manufacturer field, ``tdo`` is driven low outside the
   shift states rather than left high impedance, and the TAP has no boundary-scan

@@ -276,3 +276,19 @@ a ``cfg_clk`` falling edge, which falls on a ``clk`` rising edge, reached the lo
 latches some 300 ps before ``clk`` reached the next register of the chain. The ``tck``
 tree is not balanced, since ``tck`` is asynchronous in the functional mode and the
 lockup latches cover shift. The state of the tree and of hold repair is recorded in ``runs/``.
+
+Repair margins
+--------------
+
+The flow repairs setup with a 30 ps margin at every stage, because the first routed pass
+read its worst paths 24 ps worse on extracted wires than the global router's estimate.
+Slew and capacitance are repaired to 80% of their limits, since long nets there routed
+14% over the estimate. Hold is repaired with a 10 ps margin, and inputs get 25 ps more
+(``BPU_INPUT_HOLD_MARGIN``), because the port budgets count from the register nearest
+the mean clock arrival, and the flow chooses that register on estimated wires at the
+tree's repair, where the first pass's choice stood 23 ps from sign-off's. The margin
+reaches only the flow, through a variable that ``flow/sdc/interfaces.sdc`` and
+``shift.sdc`` read and sign-off leaves unset. The split clock gates' test enables sit on
+``scan_en``, which the flow's constraints hold at 0, so they are repaired with the case
+analysis lifted right after the split.
+

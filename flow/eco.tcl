@@ -35,6 +35,13 @@ global_route -start_incremental
 # wires read within 2 ps of sign-off's corners, so the margins are small.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Repair the scan_en nets too. The flow's repair leaves them alone, since its
+# constraints hold scan_en at 0, and the clock gates split before the tree
+# joined their test enables to the nets of the gates that they copy.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells

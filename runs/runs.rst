@@ -18,6 +18,15 @@ macros. Figures at placement use ideal clocks and wires estimated from placement
      - DRC
      - Area (um2)
      - Record
+   * - RTL of dafc9b4, scripts of 69b85ec
+     - routed (sign-off, slow and fast corners)
+     - -3.9
+     - -3.9
+     - 4.4
+     - 0
+     - 0
+     - 9,512 (142 of taps beside)
+     - ``closure.rst``
    * - RTL of dafc9b4, scripts of d7ce110
      - routed (sign-off, slow and fast corners)
      - -24.4
