@@ -295,9 +295,14 @@ over the SRAM row between bumps::
        30   2  2  3  3  3  6  6  6  5  8  6  5  .  4  4  .  6  5  5  .  5  5  .  7  8  5  5  7  7  7  5  5  5  5  4
        10   2  2  3  4  5  5  6  5  6  5  4  5  .  5  5  .  4  5  5  .  4  5  .  6  7  6  7  5  6  5  5  5  5  4  4
 
-That run also failed its record (the main figures moved with the outline) and four
+That run also failed its record (the main figures moved with the outline) and five
 pending rows that nothing failed any more. With ``signoff/pending`` renewed, a second
-run with ``--record`` wrote ``runs/signoff.csv``.
+run, ``signoff run signoff/bpu.toml -j 6 -D variant=base --record``, ended::
+
+    SIGNOFF OPEN bpu (not signed off): 26 passed; open: slack, electrical; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote ``runs/signoff.csv`` from its figures.
 
 Own checks on the routed database: ``check_cells.py`` passes (utilization 50.51%,
 hold cells 2.89%, SLVT 10.82%), ``check_floorplan.py`` passes all 19 items,
@@ -334,4 +339,4 @@ What was not checked
 The ECO's result has not been signed off, so the two open rows stay. The change to
 ``flow/cts_setup.tcl`` that repairs the test-enable nets has been run through the tree
 step only. ``make signoff`` has not been run from a clean checkout in one piece. The
-four-state Icarus scan simulation and the hand-off views were not run on this database.
+four-state Icarus scan simulation passes on this database too (``scan_final.rst``).

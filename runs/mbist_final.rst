@@ -237,3 +237,17 @@ Not checked
   AXI view of the status.
 * Metastability between ``tck`` and ``clk``, which a zero-delay simulation cannot show.
 * The closed database, which is still to be run with the same command.
+
+Closure pass netlist
+--------------------
+
+The same bench ran on ``6_final.v`` of the first closure pass's routed database
+(``closure.rst``; base variant, built by the scripts of commit 69b85ec, md5
+``ef0cfeb21be4b6d10e0ce37e3fd0976e``, 63,521 instances) with ``make mbist-gate
+NETLIST=build/flow/results/asap7/bpu/base/6_final.v``, four-state in Icarus. Every time and
+flag equals the first pass's: IDCODE 0x1B9E0001, start at 2173.170 ns (cycle 2037),
+``be_upd_ready`` low for 2,566 core cycles from 2218.736 to 4954.822 ns, done read at
+5393.170 ns (poll 8, cycle 5056), final status 0x0001 with all 14 macros passing. With
+bit 37 of ``u_btb2`` stuck at 1 and bit 12 of ``u_t3_bank0`` stuck at 0, the status reads
+0x1011 and exactly those two macros fail. The script passed in 187 s. The Verilator run
+and the bad cases were not repeated on this netlist.

@@ -13,9 +13,9 @@ Routed layout of the first closure pass (`runs/closure.rst`): the 14 macros in o
 (purple) at mid-length, the test and control units (pink) at the west edge, and fill (grey).
 
 The design is **not signed off**. It has been taken through the whole flow to GDS twice. On the routed database of
-the closure pass, `signoff run signoff/bpu.toml -D variant=base` passes 25 checks, hold in every mode at every corner,
-the clock tree, the port buffers and the 53% outline, and misses two items, both listed in `signoff/pending`: one
-setup endpoint by 3.9 ps and the slew on the test enables of the split clock gates. The timing ECO that repairs both
+the closure pass, `signoff run signoff/bpu.toml -D variant=base` ends `SIGNOFF OPEN`: 26 checks pass, among them hold
+in every mode at every corner, the clock tree, the port buffers and the 53% outline, and two items stay open, both
+listed in `signoff/pending`: one setup endpoint by 3.9 ps and the slew on the test enables of the split clock gates. The timing ECO that repairs both
 (`make eco`) had not finished routing when this was written.
 
 The RTL is frozen at commit dafc9b4: every result below was built from it, and neither pass called for an RTL change.
@@ -23,8 +23,8 @@ The RTL is frozen at commit dafc9b4: every result below was built from it, and n
 ## Targets
 
 Figures from the first closure pass: the routed database built by the flow scripts of commit 69b85ec from the RTL of
-dafc9b4 (`make place cts route finish`), and the full sign-off run on it with `-D variant=base` and the configuration
-of the commit that adds `runs/closure.rst`. Own checks are the project's scripts on the same database. The first
+dafc9b4 (`make place cts route finish`), and the full sign-off run on it with `-D variant=base --record` and the
+configuration of commit e291790 (`SIGNOFF OPEN`, 26 passed). Own checks are the project's scripts on the same database. The first
 pass's figures are in `runs/first_pass.rst`.
 
 | Target | Specification | Measured | Status |
@@ -53,7 +53,7 @@ pass's figures are in `runs/first_pass.rst`.
 | SLVT share | 28% of cells or less | 10.82% | met |
 | Hold buffers | under 10% of cell area | 2.89% (2,725 cells, 274.6 um2) | met |
 | Scan chains | 12, within 8 flops, hops of 30 um or less, lockups between trees | 982 to 983 flops, longest hop 27.0 um, 34 lockup latches | met |
-| Scan shift simulation | every chain of the final netlist | 12 of 12 chains pass (24,176 bits, Verilator); fails on a broken chain | met |
+| Scan shift simulation | every chain of the final netlist | 12 of 12 chains pass (24,176 bits), in Verilator and four-state in Icarus | met |
 | MBIST on the final netlist | every macro through the TAP; planted faults found | 14 of 14 pass in 2,566 core cycles; stuck bits read in `u_btb2` and `u_t3_bank0` only | met |
 | Mutants | 85% of 30 and 70% of 20 in control logic | 93% and 80% | met |
 | Coverage | 90% of lines and branches | 98.5% of lines, 97.2% of branches | met |
@@ -80,8 +80,8 @@ Open (each with its figure and cause in `signoff/pending` and `runs/closure.rst`
 - the timing ECO (`make eco`) repairs both on the extracted wires, but its incremental route spread to over 1,000
   violations and had not finished; where it stops, `flow/eco_route.tcl` routes every net again, which has not been run.
 
-Not yet done: `make signoff` from a clean checkout in one piece (release 1.0), the committed hand-off views with
-sign-off's `rebuilt` check, and the four-state scan simulation on this database.
+Not yet done: `make signoff` from a clean checkout in one piece (release 1.0) and the committed hand-off views with
+sign-off's `rebuilt` check.
 
 ## Using the repository
 
