@@ -111,3 +111,21 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.4267]
 output_ns = [0.0, 0.4267]
+
+# Hand-off views that integration reads, written by make views and copied into
+# views/ by make views-commit
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*_scan_chains.txt"
+built = "build/views/*_scan_chains.txt"

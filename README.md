@@ -80,8 +80,13 @@ Open (each with its figure and cause in `signoff/pending` and `runs/closure.rst`
 - the timing ECO (`make eco`) repairs both on the extracted wires, but its incremental route spread to over 1,000
   violations and had not finished; where it stops, `flow/eco_route.tcl` routes every net again, which has not been run.
 
-Not yet done: `make signoff` from a clean checkout in one piece (release 1.0) and the committed hand-off views with
-sign-off's `rebuilt` check.
+The text views that integration reads (LEF, Liberty for the slow and fast corners, SDC for each mode, the chain order)
+are committed in `views/`, written by `make views` from the closure pass's routed database and copied by `make
+views-commit`; sign-off's `rebuilt` check compares them with `build/views/` and passes (7 of 7). GDS, netlist and SPEF
+are built by `make views` and not committed. Once the ECO's database is the final one, the views are written again
+from it.
+
+Not yet done: `make signoff` from a clean checkout in one piece (release 1.0).
 
 ## Using the repository
 
