@@ -328,10 +328,9 @@ incremental route stops, ``make eco`` runs ``flow/eco_route.tcl``, which removes
 signal wire and routes again on the global routes. On this pass the ECO read the same
 -3.9 ps as sign-off, found 8 test-enable nets and 2 others over the slew limit (13 and 2
 buffers) and mended setup by swapping pins on two cells: 15 cells changed and 25 nets
-to route again. Its incremental route then reported 829 violations at 30% and 1,478 at
-60% of its first iteration, 24 minutes in, so it disturbs far more than the 25 nets.
-It had not finished when this record was written, and the fallback route has not been
-run.
+to route again. Its incremental route then ended its first iteration with 2,335 violations after 45
+minutes, so it disturbs far more than the 25 nets, and was in its second iteration when
+this record was written. The fallback route has not been run.
 
 What was not checked
 --------------------
