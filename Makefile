@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Flow: synthesis, floorplan, global placement
 # ==============================================================================
 
-.PHONY: synth floorplan place cts route finish eco early check-floorplan check-floorplan-cases bumps bumps-check timing-modes
+.PHONY: synth floorplan place cts grt route finish eco early check-floorplan check-floorplan-cases bumps bumps-check timing-modes
 
 # Redo a stage when the content of its inputs changes: the recipe removes the
 # stage's results, and the flow's own timestamps redo everything after it.
@@ -66,7 +66,7 @@ floorplan: synth
 	$(ORFS) floorplan
 
 place: floorplan
-	$(call redo_on_change,place,flow/scan_stitch.tcl scripts/scan_order.py,$(RESULTS)/3_3_*)
+	$(call redo_on_change,place,flow/post_global_place.tcl flow/spares.tcl flow/spares.plan flow/scan_stitch.tcl scripts/scan_order.py,$(RESULTS)/3_3_*)
 	$(ORFS) 3_3_place_gp
 
 # Clock trees in three sessions: the tree with func repair (4_1_cts), shift
@@ -82,6 +82,10 @@ cts: place
 	@if [ ! $(RESULTS)/4_cts.odb -nt $(RESULTS)/4_3_func_setup.odb ]; then \
 		cp $(RESULTS)/4_3_func_setup.odb $(RESULTS)/4_cts.odb; \
 	fi
+
+# Global route alone, for a trial before the detailed route
+grt: cts
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) grt
 
 # Global and detailed routing, fill cells, final report and GDS
 route: cts
@@ -180,7 +184,7 @@ include $(wildcard mk/*.mk)
 
 # The README's test command: function checks and the flow through placement, side by side
 ci:
-	$(MAKE) model-test vectors-check check-floorplan-cases check-cells-cases xcheck xcheck-cases tap-sequence-cases $(MACRO_LIBS)
+	$(MAKE) model-test vectors-check check-floorplan-cases check-cells-cases check-spares-cases xcheck xcheck-cases tap-sequence-cases $(MACRO_LIBS)
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
@@ -193,6 +197,7 @@ ci-flow:
 	$(MAKE) -j1 early
 	$(MAKE) -j1 check-floorplan
 	$(MAKE) -j1 check-cells
+	$(MAKE) -j1 check-spares SPARES_ODB=$(RESULTS)/3_3_place_gp.odb
 
 # ==============================================================================
 # Reset X check and cell mix check
@@ -227,7 +232,7 @@ CELLS_CASES = tests/cases/cells
 check-cells-cases:
 	@mkdir -p build/check_cells
 	python3 scripts/check_cells.py --facts $(CELLS_CASES)/good.json --check-utilization
-	@for case in slvt_share:"slvt share" hold_share:"hold buffer share" utilization:"utilization"; do \
+	@for case in slvt_share:"slvt share" hold_share:"hold buffer share" utilization:"utilization" under_utilization:"utilization"; do \
 		file=$(CELLS_CASES)/$${case%%:*}.json; target=$${case#*:}; \
 		python3 scripts/check_cells.py --facts $$file --check-utilization > build/check_cells/case.log; status=$$?; \
 		if [ $$status -ne 1 ] || ! grep -q "^FAIL $$target:" build/check_cells/case.log; then \
@@ -374,7 +379,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 6
 
 # Each own check runs, and each failure is named at the end
-OWN_CHECKS = bumps-check check-floorplan-final check-cells-final xcheck scan-chains-final scan-sim scan-sim-icarus scan-sim-cases
+OWN_CHECKS = bumps-check check-floorplan-final check-cells-final check-spares xcheck scan-chains-final scan-sim scan-sim-icarus scan-sim-cases
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \

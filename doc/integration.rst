@@ -368,6 +368,84 @@ The memory BIST uses the functional clocking and is started and read through the
 The exact ``tck`` sequence, the rule that the TAP must leave Test-Logic-Reset after
 every core reset, and the 2,566-cycle run are given in ``doc/tap.rst``.
 
+Spare cells
+-----------
+
+The block carries 32 clusters of spare cells for a later metal-only fix. Each cluster
+is one strip of 16 cells in one row, 6.1 um long, and every spare is placed on the row's
+sites and fixed before detailed placement, so no later step moves it. The clusters
+stand among the cells of the units where a late logic fix is most likely. Their plan is
+``flow/spares.plan``, and ``flow/spares.tcl`` places them after global placement at the
+medians of equal shares of each unit's cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clusters
+     - Spare flop clock
+   * - lookup pipelines (``u_lookup0``, ``u_lookup1``)
+     - 4 each
+     - ``clk``
+   * - history, update unit, both queues
+     - 4 each
+     - ``clk``
+   * - arbiter
+     - 3
+     - ``clk``
+   * - memory BIST
+     - 2
+     - ``clk``
+   * - TAP
+     - 1
+     - ``tck``
+   * - CSR block
+     - 1
+     - ``cfg_clk``
+   * - tables
+     - 1
+     - ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (each cluster)
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+     - any small function
+   * - ``BUFx2``
+     - 1
+     - a buffer or a delay
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or and or-and terms
+   * - ``AO22x1``
+     - 1
+     - with an ``INVx1`` on one select, a two-input multiplexer (the kit has none)
+   * - ``XOR2x1``
+     - 1
+     - a compare or parity bit
+   * - ``SDFHx1``
+     - 1
+     - a register stage
+   * - ``TIELOx1``
+     - 4
+     - tie-offs, at most nine inputs each
+
+All cells are of the ``_L`` flavour and the x1 drive (``BUFx2`` is the smallest buffer
+the flow allows). Every gate input and each flop's D is tied low through the cluster's
+tie cells, and gate outputs are left open, so a fix cuts a tie net and wires the cells it
+needs in metal. The spare flops are scan flops on the chains, clocked by the tree
+builder from a leaf of their unit's own clock, with scan enable on ``scan_en``, so a fix
+that uses one needs no new clock wire. Taking a flop into a fix means rewiring its D
+only. The chain order file names the spare flops with the others.
+
+``make check-spares`` lists the spares of a database by type and cluster, with their
+place and tie nets, and checks the cluster mix against the plan, the placement, the
+ties, the open outputs and the flops' clock and scan wiring.
+
 Hand-off views
 --------------
 

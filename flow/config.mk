@@ -31,12 +31,13 @@ export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1066.7
 
-# Floorplan: core 4:1, 53 % utilization at the first routed pass's cell area
+# Floorplan: core 4:1 of 313 rows, 52 to 53 % utilization of cells, taps and
+# macros at release 1.0's cell area with the spare cells
 export DIE_AREA = 0 0 $(BPU_DIE_WIDTH) $(BPU_DIE_HEIGHT)
 export CORE_AREA = $(BPU_CORE_MARGIN) $(BPU_CORE_MARGIN) $(BPU_CORE_EAST) $(BPU_CORE_NORTH)
 BPU_CORE_MARGIN = 1.08
-BPU_CORE_WIDTH = 347.814
-BPU_CORE_HEIGHT = 86.94
+BPU_CORE_WIDTH = 344.52
+BPU_CORE_HEIGHT = 84.51
 BPU_CORE_EAST := $(shell echo "$(BPU_CORE_MARGIN) + $(BPU_CORE_WIDTH)" | bc)
 BPU_CORE_NORTH := $(shell echo "$(BPU_CORE_MARGIN) + $(BPU_CORE_HEIGHT)" | bc)
 BPU_DIE_WIDTH := $(shell echo "2 * $(BPU_CORE_MARGIN) + $(BPU_CORE_WIDTH)" | bc)
@@ -64,7 +65,7 @@ export CAP_MARGIN = 20
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.10
-export POST_GLOBAL_PLACE_TCL = $(BPU_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BPU_ROOT)/flow/post_global_place.tcl
 export BPU_SCAN_ORDER = $(RESULTS_DIR)/scan_chains.txt
 
 # Clock tree and repair after it

@@ -11,7 +11,9 @@ import tempfile
 
 SLVT_LIMIT = 28.0
 HOLD_LIMIT = 10.0
-UTILIZATION_LIMIT = 53.0
+# Utilization window of the final database: the outline is sized for 53 %,
+# and a figure under 52 % means the block is larger than it needs to be
+UTILIZATION_WINDOW = (52.0, 53.0)
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 KINDS = ("cell", "hold", "tap", "fill", "macro")
 
@@ -87,7 +89,7 @@ def main():
     parser.add_argument("--facts", help="facts read earlier from a database (JSON)")
     parser.add_argument("--save", help="write the facts read from --odb here")
     parser.add_argument("--check-utilization", action="store_true",
-                        help=f"also fail above {UTILIZATION_LIMIT:.0f} % utilization")
+                        help="also fail outside %.1f to %.1f %% utilization" % UTILIZATION_WINDOW)
     parser.add_argument("--extract", help=argparse.SUPPRESS)
     args = parser.parse_args()
 
@@ -169,9 +171,9 @@ def main():
     macro_area = total(("macro",), "area")
     utilization = 100 * (cell_area + tap_area + macro_area) / core_area
     detail = (f"{utilization:.2f} % of {core_area:.0f} um2 (cells {cell_area:.0f}, taps {tap_area:.0f}, "
-              f"macros {macro_area:.0f} um2), target {UTILIZATION_LIMIT:.0f} %")
+              f"macros {macro_area:.0f} um2), window {UTILIZATION_WINDOW[0]:.1f} to {UTILIZATION_WINDOW[1]:.1f} %")
     if args.check_utilization:
-        item("utilization", utilization <= UTILIZATION_LIMIT, detail)
+        item("utilization", UTILIZATION_WINDOW[0] <= utilization <= UTILIZATION_WINDOW[1], detail)
     else:
         print(f"check_cells: utilization {detail}, not checked", flush=True)
 

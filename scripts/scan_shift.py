@@ -41,7 +41,13 @@ ELEMENTS = {
 PERIOD_NS = 10.0
 CLOCK_TO_OUTPUT_NS = 0.02
 MARGIN = 16
-SIM_TIMEOUT = 900
+# Time-outs in seconds, from measured runs of the whole chain set (about
+# 12,000 flops): the four-state Icarus simulation took 664 s on one host and
+# about 960 s on another of the same kind, and hosts of that kind differ by
+# up to two in speed, so it gets 3,600 s; Verilator's compile and runs took
+# 44 s together and keep 900 s
+COMPILE_TIMEOUT = 900
+SIM_TIMEOUT = {"verilator": 900, "icarus": 3600}
 THREADS = 4
 
 TOKEN = re.compile(r"\\\S+|//[^\n]*|/\*.*?\*/|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|[A-Za-z_][\w$]*|\d+|\S", re.S)
@@ -611,7 +617,7 @@ def simulate(simulator, netlist_path, cell_models, macros, dut, stimulus, out_di
         binary = out_dir / "scan_shift.vvp"
         run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-I", str(out_dir), "-o", str(binary),
              *[f"-Pscan_shift_tb.{name}={value}" for name, value in parameters.items()], *sources],
-            out_dir, "compile", SIM_TIMEOUT)
+            out_dir, "compile", COMPILE_TIMEOUT)
         runs = [("four-state", ["vvp", "-n", str(binary)])]
     else:
         log(f"compiling with {tool_version(['verilator', '--version'])}")
@@ -620,7 +626,7 @@ def simulate(simulator, netlist_path, cell_models, macros, dut, stimulus, out_di
              "--x-assign", "unique", "--timescale", "1ns/10ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "--top-module", "scan_shift_tb", "-I" + str(out_dir), "--Mdir", str(objects),
              "-o", "scan_shift", *[f"-G{name}={value}" for name, value in parameters.items()], *sources],
-            out_dir, "compile", SIM_TIMEOUT)
+            out_dir, "compile", COMPILE_TIMEOUT)
 
         # A two-state simulator has no unknown value, so the design starts from all zeros,
         # all ones and a random state in turn, and a bit that differs between them is unknown
@@ -634,7 +640,7 @@ def simulate(simulator, netlist_path, cell_models, macros, dut, stimulus, out_di
         response_path.unlink(missing_ok=True)
         log(f"simulating {cycles} shift cycles, {name}")
         sim_log = run(command + [f"+stimulus={stimulus_path}", f"+response={response_path}"],
-                      out_dir, f"simulate_{index}", SIM_TIMEOUT)
+                      out_dir, f"simulate_{index}", SIM_TIMEOUT[simulator])
         if "scan_shift: simulation done" not in sim_log.read_text():
             raise CouldNotRun(f"the simulation ended early, see {sim_log}")
         responses.append(read_response(response_path, cycles, chain_count))

@@ -93,9 +93,9 @@ max = 4
 [[goal]]
 figure = "bench_sustained_blocks_per_100_cycles"   # over the whole workload window; recorded, bounded by segment handoff
 
-# Outline, fixed at RTL freeze: 53% utilization of cells, taps and macros at the
-# cell area of the first routed pass gives a core of 347.814 x 86.94 um and a die
-# of 349.974 x 89.10 um.
+# Outline: 53% utilization of cells, taps and macros. At the cell area of release 1.0
+# (15,283 um2 with taps and macros) and up to 1% more for spare cells, a 4:1 die of
+# 346.68 x 86.67 um (core 344.52 x 84.51 um, 313 rows) gives 52.5 to 53.0%.
 [[goal]]
 figure = "die_area_um2"
-max = 31183
+max = 30050
