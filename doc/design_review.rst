@@ -18,6 +18,10 @@ misses were closed in later passes (``runs/closure.rst``): on the release 1.0 da
 every mode at every corner, the drop of R8 reads 1.10%, and ``signoff/pending`` is
 empty.
 
+The plan of release 1.1, the same RTL at a smaller outline with spare cells, was
+reviewed in the same way (S1 to S5). Its covering runs are recorded in
+``runs/release_1_1.rst``.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 10 30 20
@@ -158,3 +162,49 @@ empty.
      - A ``trst_n`` port resets the TAP, and ``rst_n`` no longer does. MBIST_START still
        needs a Test-Logic-Reset after each core reset.
      - ``+test=resets``, ``+test=tap``
+   * - S1
+     - Spare flops off the chains, with clock and data tied, stop the flow. The restitch
+       after the tree takes every scan flop and fails on one with no clock, and the
+       floorplan and shift checks require every flop on a chain. A spare that is not a
+       scan flop would leave a flop added by a later fix untested and hung on a frozen
+       leaf.
+     - blocks sign-off
+     - The spare flops are scan flops on the chains, clocked by the tree builder from a
+       leaf of their unit's clock, with only D tied. The chains stay within 8 flops of
+       each other.
+     - the chain trace and the scan shift simulation of the 1.1 netlist, with the spare
+       flops named on their chains (``make scan-chains-final``, ``make scan-sim``,
+       ``make scan-sim-icarus``), and ``make check-spares``
+   * - S2
+     - The kit has no two-input multiplexer, so a cluster mix that needs one cannot be
+       built, and the flow bars the xp sizes.
+     - blocks the work
+     - ``AO22x1`` with an ``INVx1`` stands in for the multiplexer, and every spare is of
+       an x1 size that the flow allows (``BUFx2`` for the buffer).
+     - ``make check-spares`` on the final database, by type and cluster
+   * - S3
+     - The utilization window is narrow. At release 1.0's cell area the planned core
+       reads 52.49%, and about 500 more hold cells would take it over 53.0%. The
+       synthesized netlist cannot give the final area.
+     - costs margin
+     - Spares at about 0.5% of standard-cell area, the core sized from a trial of the
+       1.1 netlist through global route, and an own check that holds 52.0 to 53.0% on
+       the final database, inside the locked die.
+     - ``make check-cells`` on the trial's global-route database and
+       ``make check-cells-final`` on the final one
+   * - S4
+     - A clean build of a candidate that still carries release 1.0's record and views
+       fails ``record`` (die and core smaller than in ``runs/signoff.csv``) and
+       ``rebuilt`` (the LEF's size) by construction.
+     - blocks sign-off
+     - The clean build's own sign-off run may fail only on ``record`` and ``rebuilt``.
+       The views and the record are then renewed from that database, and ``--release``
+       runs on it from the release commit.
+     - the clean build's verdict item by item, then the release run
+   * - S5
+     - Locking every test input would block the own checks' cases, whose good inputs sat
+       at 26% and 47.6% utilization, below the new window.
+     - blocks the work
+     - The lock covers the testbench and its vectors only. The own checks' cases change
+       with the outline and the spares.
+     - ``make ci`` on the release commit

@@ -9,6 +9,7 @@ UNITS = [
     ("u_history", "#2ca02c"), ("u_arbiter", "#d62728"), ("u_update", "#9467bd"), ("u_tables", "#8c564b"),
     ("u_mbist", "#e377c2"), ("u_tap", "#e377c2"), ("u_csr", "#e377c2"), ("u_clock_reset", "#e377c2"),
 ]
+SPARE_COLOR = "#000000"
 OTHER_COLOR = "#a0a0a0"
 MACRO_COLOR = "#404040"
 
@@ -19,7 +20,8 @@ groups = {}
 colors = {}
 
 # Make one layer for each unit, one for the rest and one for the macros
-for number, (unit, color) in enumerate(UNITS + [("other", OTHER_COLOR), ("macro", MACRO_COLOR), ("die", "#000000")]):
+for number, (unit, color) in enumerate(UNITS + [("other", OTHER_COLOR), ("spare", SPARE_COLOR), ("macro", MACRO_COLOR),
+                                                ("die", "#000000")]):
     groups[unit] = layout.layer(number + 1, 0)
     colors[unit] = color
 
@@ -35,7 +37,7 @@ with open(tsv) as dump:
                                                         pya.DPoint(box.right, box.top), pya.DPoint(box.left, box.top),
                                                         pya.DPoint(box.left, box.bottom)], 0.4))
             continue
-        unit = "macro" if kind == "macro" else name.split("/")[0]
+        unit = "macro" if kind == "macro" else "spare" if name.startswith("spare_") else name.split("/")[0]
         top.shapes(groups.get(unit, groups["other"])).insert(box)
         count += 1
 print(f"layout_png: {count} instances")

@@ -12,15 +12,19 @@ Routed layout of release 1.0 (`runs/release.rst`): the 14 macros in one row on t
 along the north edge, the lookup pipelines (orange), the history (green), the arbiter (red) and the update unit
 (purple) at mid-length, the test and control units (pink) at the west edge, and fill (grey).
 
-**Release 1.0 is commit 2fb263b**: the database that `make signoff` builds from the RTL of commit dafc9b4, the flow
-scripts of commit b300041 up to the routed database and the ECO of commit dc1011f, with that database's hand-off
-views and an empty `signoff/pending`. Later commits change records and documents only. On that database `signoff run
-signoff/bpu.toml --release` ends **`SIGNOFF PASS`** (30 checks passed; frozen, antenna, levels and faults not
-applicable), with `signoff/pending` empty: setup and hold in every mode at every corner, the clock tree and the
-port-register window, slew, capacitance and port buffers, DRC, LVS, equivalence, the gate-level bench, IR drop and the
-53% outline. The first `make signoff` from a clean clone (b300041) ended `SIGNOFF FAIL` on the port-register window
-of `clk` (57.2 ps against 53.3) and on stale pending rows and views; the ECO of dc1011f mends the window without
-moving a wire. Both runs and the release run are in `runs/release.rst`.
+**Release 1.1 is not signed off yet.** Its candidate, commit 08679f9, is the RTL of release 1.0 (commit dafc9b4,
+frozen) at the outline that the present die limit gives (core 344.52 x 84.51 um, die 346.68 x 86.67 um, 30,046.8
+um2), with 32 clusters of spare cells for a later metal-only fix (`doc/integration.rst`). One `make signoff` of a
+clean clone of 08679f9 started at 2026-12-21 10:26 UTC; it had passed global route (52.59% utilization, no
+overflow) and was in detailed routing when this record was written (`runs/release_1_1.rst`). Until it is done,
+release 1.0 is the signed-off release.
+
+**Release 1.0 is commit 2fb263b** (tag `v1.0`), at a die of 31,183 um2 with no spare cells. To build it, check out
+the tag in a fresh clone and run `make signoff` there; its own limits file and views come with it, and the
+specification's limits of today (die at most 30,050 um2) do not apply to it. Its record is `runs/release.rst`. A clean
+rebuild of release 1.0 on another host of the same kind was reported to end `SIGNOFF PASS` with its detailed route
+taking 4 h 19 min, and with its four-state scan shift check stopped at its 900 s time-out (about 960 s there against
+664 s in the record), so that own check counted as not run. The check now allows 3,600 s.
 
 The RTL is frozen at commit dafc9b4: every result below was built from it, and no pass called for an RTL change.
 
@@ -28,8 +32,8 @@ The RTL is frozen at commit dafc9b4: every result below was built from it, and n
 
 Figures of release 1.0 (`runs/release.rst`): the sign-off run of the second `make signoff` (build of b300041 from a
 clean clone, ECO of dc1011f), which the release run repeated on the same database. Own checks are the project's
-scripts on the same database. The closure pass's figures are in `runs/closure.rst`, the first pass's in
-`runs/first_pass.rst`.
+scripts on the same database. Release 1.1 has no signed-off figures yet; what its build has shown so far is in
+`runs/release_1_1.rst`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -48,12 +52,12 @@ scripts on the same database. The closure pass's figures are in `runs/closure.rs
 | Crossings | every crossing listed with its scheme | 34 crossings, all pass | met |
 | Power, MBIST workload | recorded | 36.2 mW (24.8 mW of macros) | recorded |
 | IR drop | 2.4% per rail at the MBIST power | 1.10% (7.73 mV) | met |
-| Die area | 31,183 um2 or less | 31,183 um2 (349.974 x 89.10 um) | met |
+| Die area | 31,183 um2 or less in release 1.0's limits; 30,050 um2 or less since | 31,183 um2 (349.974 x 89.10 um) | met against its own limit, over the present one |
 | Peak delivery | 200 blocks per 100 cycles | 200 | met |
 | Handoff | 4 cycles or less | 2 | met |
 | Sustained delivery | recorded | 66.1 blocks per 100 cycles | recorded |
 | Size | about 50,000 placed cells | 60,843 synthesized, 63,649 placed and routed (taps and fill aside) | recorded |
-| Utilization | 53% | 50.5% (cells 9,523, taps 142, macros 5,618 um2) | met |
+| Utilization | 53% | 50.5% (cells 9,523, taps 142, macros 5,618 um2) | not met: the outline was sized from the first pass's area, so the block is about 4% larger than the specification asks |
 | SLVT share | 28% of cells or less | 10.77% | met |
 | Hold buffers | under 10% of cell area | 2.97% (2,840 cells, 283.0 um2) | met |
 | Scan chains | 12, within 8 flops, hops of 30 um or less, lockups between trees | 982 to 983 flops, longest hop 27.0 um, lockup latches at every tree crossing | met |
@@ -69,24 +73,21 @@ a macro is an estimate.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the
-reference model and its vectors, the RTL of every unit at full size, a self-checking testbench with its coverage and
-mutant checks in CI, constraints for the three modes, the flow from synthesis to GDS at the 53% outline with its
-timing ECO as the last stage, the hand-off views in `views/` (LEF, Liberty for the slow and fast corners, SDC for
-each mode, the chain order; written by `make views` and copied by `make views-commit`, compared by sign-off's
-`rebuilt` check), and the hand-off documents (`doc/tap.rst` with its TCK listing checked against the RTL,
-`doc/integration.rst`). GDS, netlist and SPEF are built by `make views` and not committed.
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`, rows R1
+to R17 and S1 to S5), the reference model and its vectors, the RTL of every unit at full size, a self-checking
+testbench with its coverage and mutant checks in CI, constraints for the three modes, the flow from synthesis to GDS
+with its timing ECO as the last stage, the spare cells (`flow/spares.plan`, `flow/spares.tcl`, checked by
+`make check-spares`), the hand-off views in `views/` (LEF, Liberty for the slow and fast corners, SDC for each mode,
+the chain order; written by `make views` and copied by `make views-commit`, compared by sign-off's `rebuilt` check),
+and the hand-off documents (`doc/tap.rst` with its TCK listing checked against the RTL, `doc/integration.rst`). GDS,
+netlist and SPEF are built by `make views` and not committed.
 
-The closure work (`runs/closure.rst`, `runs/release.rst`): hold cells from 10,299 to 2,840 by stitching the chains
-again in the order of the clock leaves; the `clk` tree from 13 to 10 levels by splitting the queue-entry clock gates;
-a clock buffer for each SRAM; scan ports buffered; repair margins from the first pass's correlation; the split gates'
-test enables repaired in the tree step; and an ECO that swaps threshold-voltage flavours only, so that it moves no
-wire, which brought the late port registers' clock into the window.
-
-Open: nothing in `signoff/pending`. Not done: a second `make signoff` from a clean clone of the release commit in
-one piece. Release 1.0 was built by one clean-clone run of b300041 through the routed database and a second run in
-the same folder that redid only the ECO and what follows, since only the ECO's script had changed
-(`runs/release.rst`).
+Open: release 1.1. Its one clean build has to finish (detailed route, ECO, views, the sign-off run and the own
+checks), then the views and `runs/signoff.csv` are renewed from its database, `signoff run signoff/bpu.toml
+--release` is run on it, and the MBIST and scan records are redone on its netlist. Its margins against release 1.0
+(hold at the fast corner, clock slew at the typical corner, the `clk` port-register window and the register setup
+margin) are not yet known. Release 1.0's own record says that the 10 ps rise in clock slew and the 115 extra hold
+cells against the closure pass were not traced, and that is still so.
 
 Known limits, listed in `doc/integration.rst`: the SRAM views are typical only, so every figure that rests on them is
 an estimate; no metal fill is drawn; the TAP's IDCODE has a zero manufacturer field and `tdo` is never high
@@ -106,13 +107,14 @@ Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `bc`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 15 minutes): model tests, vector check, the own checks' bad cases, the reset X check, then the sign-off function checks (lock, design, bench, coverage, mutants) beside the flow through global placement, `signoff --early` on the placed database, the floorplan and scan check and the cell mix check |
+| `make ci` | the test command (about 15 minutes): model tests, vector check, the own checks' bad cases, the reset X check, then the sign-off function checks (lock, design, bench, coverage, mutants) beside the flow through global placement with the spare cells, `signoff --early` on the placed database, the floorplan and scan check, the cell mix check and the spare cell check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make vectors` | regenerates `tests/cases/*.vec` from the reference model |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to GDS; a stage is redone when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to GDS; a stage is redone when the content of its inputs changes (`make grt` stops after global route, for trials) |
 | `make signoff` | the whole flow, the hand-off views, `signoff run signoff/bpu.toml` and the own checks (several hours) |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF, SDC per mode and the scan chain order |
-| `make own-checks` | the project's own checks of the final database: bump feed points, floorplan and scan chains, cell mix with hold-buffer area and utilization, the reset X check and the scan shift simulation with its bad cases |
+| `make own-checks` | the project's own checks of the final database: bump feed points, floorplan and scan chains, cell mix with hold-buffer area and the 52.0 to 53.0% utilization window, the spare cells, the reset X check and the scan shift simulation with its bad cases |
+| `make check-spares`, `make check-spares-cases` | the spare cells of a database listed by type and cluster with their places and tie nets, and checked against `flow/spares.plan`; and the check's bad cases |
 | `make scan-sim`, `make scan-sim-cases` | the scan shift simulation of `6_final.v` (Verilator; `scan-sim-icarus` for four-state Icarus), and its bad cases |
 | `make early`, `make check-floorplan`, `make timing-modes` | checks of the placed database |
 | `make eco` | the timing ECO on the routed database, a flow variant of its own (`build/flow/results/asap7/bpu/eco`), which is the final database: threshold-voltage swaps for setup and the port-register window first (`flow/eco_vt.tcl`, no wire moves); only where misses remain, new and resized cells and a detailed route (`flow/eco.tcl`, then `flow/eco_route.tcl` if the incremental route stops) |
