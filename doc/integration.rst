@@ -199,17 +199,24 @@ Outline and macros
 
    * - Figure
      - Release 1.0 (``runs/release.rst``)
+     - Release 1.1 candidate (``runs/release_1_1.rst``)
    * - die
      - 349.974 x 89.10 um (31,183 um2)
+     - 346.68 x 86.67 um (30,046.8 um2)
    * - core
      - 347.814 x 86.94 um, 322 rows
+     - 344.52 x 84.51 um, 313 rows
    * - utilization of cells, taps and macros
      - 50.5% (9,523, 142 and 5,618 um2)
-   * - placed and routed cells, taps and fill aside
-     - 63,649
+     - 52.59% after global route (9,553, 140 and 5,618 um2)
+   * - spare cells
+     - none
+     - 512 in 32 clusters (52.7 um2)
 
-The core margin is 1.08 um on every side. The locked limits hold the target die area
-(``die_area_um2`` at most 31,183) as a goal, which release 1.0 meets. The views
+The core margin is 1.08 um on every side. The locked limits now hold the die area
+(``die_area_um2``) to at most 30,050 um2 as a goal; release 1.0 met the 31,183 um2 of
+its own limits. The release 1.1 figures are those of its build through global route,
+which was still running when this was written. The views
 described below are written by ``make views`` from the final database.
 
 The 14 macros stand in one row flush with the south core edge, each with a 1 um halo and
