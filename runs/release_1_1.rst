@@ -117,9 +117,12 @@ reading of its databases (``check_cells.py``, ``spares.py``, ``make layout-png``
    * - global route and repair (``5_1``)
      - 12 min 48 s
      - no overflow; 152 hold cells; 52.59% utilization, 2,766 hold cells in all
-   * - detailed route (``5_2``, 12 threads)
-     - in progress
-     - 25,731 violations after iteration 0 (54 min 38 s)
+   * - detailed route (``5_2``, 12 threads), from 11:13
+     - over 3 h 40 min, not ended
+     - 25,731 violations after iteration 0 (54 min 38 s), 3,611 after iteration 1
+       (about 80 min), 2,511 after iteration 2 (about 62 min); iteration 3 at 30% with
+       1,742 at 14:54 UTC, when this record was committed; peak 28.1 GB so far.
+       Release 1.0's build had 25,011, 3,411, 2,325, then 75, 5, 5 and 0 in 1 h 56 min.
 
 The global route's congestion, after its extra iterations:
 
@@ -204,3 +207,24 @@ The global route takes M2 at its full capacity (no layer adjustment), so a lower
 adjustment is the first thing to try for a faster route, judged at global route and
 in the first iteration. It was not tried here, since it would change the release
 candidate.
+
+Where the build stands
+----------------------
+
+The build had not ended when this record was committed, at 14:55 UTC during
+iteration 3 of the detailed route: its stages and figures above are those it had
+reached. Its violation counts ran 3 to 8% above those of release 1.0's build after
+each of the first three iterations, and its iterations took far longer: 3 h 41 min of
+detailed routing so far against 1 h 56 min for all of release 1.0's. What takes the
+time was not traced. CI's run beside it at nice 19 (12:55 to 13:31 UTC) took cores from
+it for about half an hour. It runs in ``/var/cache/bpu/clean/bpu`` (a clone of 08679f9)
+with its own ``build/``. Where the run is cut off, ``make signoff`` in the same folder
+goes on from the last saved stage, since each stage is redone only when its inputs'
+content changes or its result is missing. A detailed route that was cut off starts
+again from ``5_1_grt.odb``. The record will then give both parts of the run.
+
+Still to do for the release: the rest of the build (detailed route, fill and GDS, the
+ECO, the views, the sign-off run and the own checks); then the views and
+``runs/signoff.csv`` renewed from its database, ``signoff run signoff/bpu.toml
+--release`` on it from the release commit, the gate-level MBIST and scan records on its
+netlist, and its margins against release 1.0, each with its cause where it is thinner.
