@@ -24,6 +24,8 @@ BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINV")
 FIXED = ("FIRM", "LOCKED")
 FAULTS_SHOWN = 5
+# spare_<unit>_<cluster>_<cell>_<index>, the unit without its u_
+SPARE_NAME = re.compile(r"spare_(.+?)_(\d+)_")
 
 
 def log(message):
@@ -160,6 +162,34 @@ def extract(odb_path, out_path):
             "row": row_of(x, y, master.getHeight()), "pins": pins,
         })
 
+    # Reach: distance from each cell of a unit to the nearest cluster of that
+    # unit, cluster centres and cell centres, in um
+    centres = collections.defaultdict(list)
+    for inst in spares:
+        match = SPARE_NAME.match(inst.getName())
+        if match:
+            box = inst.getBBox()
+            centres[(match.group(1), match.group(2))].append(
+                ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu))
+    targets = collections.defaultdict(list)
+    for (unit, _), points in sorted(centres.items()):
+        targets[unit].append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+    distances = collections.defaultdict(list)
+    for inst in block.getInsts():
+        name = inst.getName()
+        unit = name.split("/", 1)[0][2:] if name.startswith("u_") and "/" in name else None
+        if unit not in targets or inst.getMaster().isBlock():
+            continue
+        box = inst.getBBox()
+        x, y = (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+        distances[unit].append(min(((x - tx) ** 2 + (y - ty) ** 2) ** 0.5 for tx, ty in targets[unit]))
+    reach = {}
+    for unit, values in sorted(distances.items()):
+        values.sort()
+        reach["u_" + unit] = {"cells": len(values), "clusters": len(targets[unit]),
+                              "median": round(values[len(values) // 2], 1),
+                              "p95": round(values[int(len(values) * 0.95)], 1), "max": round(values[-1], 1)}
+
     # Scan and clock context
     def port_net(port):
         bterm = block.findBTerm(port)
@@ -172,7 +202,7 @@ def extract(odb_path, out_path):
         "cell_area": round(cell_area, 4), "cell_count": cell_count, "spare_area": round(spare_area, 4),
         "clock_port": CLOCK_PORT, "clock_net": port_net(CLOCK_PORT),
         "scan_enable_port": SCAN_ENABLE_PORT, "scan_enable_net": port_net(SCAN_ENABLE_PORT),
-        "spares": spare_facts, "tree_nets": dict(sorted(tree_nets.items())),
+        "spares": spare_facts, "tree_nets": dict(sorted(tree_nets.items())), "reach": reach,
     }
     pathlib.Path(out_path).write_text(facts_text(facts))
 
@@ -547,6 +577,13 @@ def listing(facts, spares, clusters, cluster_of, planned, tie_cell, flops):
         scan_input = pins.get("SI") or {}
         source = scan_input.get("driver") or scan_input.get("driver_port") or "open"
         print(f"  {flop['name']:<26} {clock['net'] or 'open':<28} {driver:<34} {buffers:>10}  {source}")
+    # Listed only: not a check item, and absent from facts read before it was added
+    if facts.get("reach"):
+        log("reach: distance from a unit's cells to its nearest cluster, um")
+        print(f"  {'unit':<12} {'cells':>6} {'clusters':>8} {'median':>7} {'95%':>7} {'max':>7}")
+        for unit, entry in facts["reach"].items():
+            print(f"  {unit:<12} {entry['cells']:6d} {entry['clusters']:8d} {entry['median']:7.1f} "
+                  f"{entry['p95']:7.1f} {entry['max']:7.1f}")
     stray = sorted(name for name in spares if name not in cluster_of)
     if stray:
         log(f"{len(stray)} spares outside the plan: {' '.join(stray)}")
