@@ -42,11 +42,17 @@ proc eco_misses {} {
 }
 
 # First, threshold-voltage swaps only. The R, L and SL flavours of a cell
-# differ only in their implant layers (the kit's LEFs), so a swap keeps every
-# pin and wire where it is: no legalization and no routing. Where that clears
-# every miss, the routed database is written as it stands.
+# differ only in their implant layers (the kit's LEFs and GDS), so a swap keeps
+# every pin and wire where it is: no legalization and no routing. Where that
+# clears every miss, the swaps are applied to a fresh copy of the routed
+# database (below), since in this session the incremental global router drops
+# the detailed wires of every net on a swapped cell.
 # The global router follows every cell change from here on (a swap without
 # it stops the session in the router's callback)
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 if {[eco_misses] > 0 && [sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_buffer_removal -verbose
@@ -154,9 +160,59 @@ if {[llength $swapped] > 0} {
   eco_report "after the clock buffer swaps"
 }
 
+# Signal nets with two or more pins and no wire
+proc unwired_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+    if {[$net getWire] eq "NULL"} { lappend names [$net getName] }
+  }
+  return $names
+}
+
 if {[eco_misses] == 0} {
-  puts "eco: no miss left without routing; the routed wires stand"
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  # The swaps made in this session, by instance
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master} {
+      lappend swaps $name $master
+    }
+  }
+  puts "eco: [expr {[llength $swaps] / 2}] cells swapped in all"
+  puts "eco: [llength [unwired_nets $block]] unwired signal nets in this session's database"
+
+  # Apply them to the routed database as read from disk, whose wires no
+  # router has touched, and make sure that no net lost its wire
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $::env(BPU_ECO_ODB)
+  set routed_block [[$routed getChip] getBlock]
+  set unwired_before [unwired_nets $routed_block]
+  foreach {name master} $swaps {
+    set inst [$routed_block findInst $name]
+    set lib_master [$routed findMaster $master]
+    if {$inst eq "NULL" || $lib_master eq "NULL"} {
+      error "eco_vt.tcl: cannot swap $name to $master in the routed database"
+    }
+    set old [[$inst getMaster] getName]
+    if {[regsub {_(R|L|SL)$} $old ""] ne [regsub {_(R|L|SL)$} $master ""]} {
+      error "eco_vt.tcl: $name from $old to $master is not a threshold-voltage swap"
+    }
+    if {![$inst swapMaster $lib_master]} {
+      error "eco_vt.tcl: swapMaster of $name to $master failed"
+    }
+    puts "eco: $name $old to $master"
+  }
+  set unwired_after [unwired_nets $routed_block]
+  if {[llength $unwired_after] != [llength $unwired_before]} {
+    error "eco_vt.tcl: [llength $unwired_before] unwired signal nets before the swaps and\
+      [llength $unwired_after] after: [lrange $unwired_after 0 9]"
+  }
+  puts "eco: no miss left without routing; the routed wires stand\
+    ([llength $unwired_after] unwired signal nets, as before the swaps)"
+  odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
 }
