@@ -92,7 +92,15 @@ The clean build
 ---------------
 
 A fresh ``git clone`` of commit 08679f9 into an empty folder, then ``make signoff`` in
-one piece, in the background. It started at 2026-12-21 10:26:36 UTC. Beside it ran a
+the background. It ran in two parts: every run on the host was stopped at 14:55 UTC
+during the detailed route, and ``make signoff`` was started again in the same folder at
+15:18:01 UTC. Each stage is redone only when the content of its inputs changes or its
+result is missing, so the second part kept the first part's databases up to global
+route and ran the detailed route again from ``5_1_grt.odb``. The release database is
+therefore not the product of one uninterrupted ``make signoff``: stages 1 to 5_1 come
+from the first part and everything from the detailed route on from the second, all
+from the committed files of 08679f9, with nothing changed in the folder between the
+two parts. It started at 2026-12-21 10:26:36 UTC. Beside it ran a
 tree-step trial in another folder (four threads, 10:26 to 10:52) and, from 12:50, the
 reading of its databases (``check_cells.py``, ``spares.py``, ``make layout-png``).
 
@@ -117,12 +125,31 @@ reading of its databases (``check_cells.py``, ``spares.py``, ``make layout-png``
    * - global route and repair (``5_1``)
      - 12 min 48 s
      - no overflow; 152 hold cells; 52.59% utilization, 2,766 hold cells in all
-   * - detailed route (``5_2``, 12 threads), from 11:13
-     - over 3 h 40 min, not ended
+   * - detailed route (``5_2``, 12 threads), first part, from 11:13
+     - 3 h 41 min, cut off
      - 25,731 violations after iteration 0 (54 min 38 s), 3,611 after iteration 1
        (about 80 min), 2,511 after iteration 2 (about 62 min); iteration 3 at 30% with
-       1,742 at 14:54 UTC, when this record was committed; peak 28.1 GB so far.
-       Release 1.0's build had 25,011, 3,411, 2,325, then 75, 5, 5 and 0 in 1 h 56 min.
+       1,742 at 14:54 UTC, when every run on the host was stopped
+   * - detailed route (``5_2``, 12 threads), second part, from 15:19 (below)
+     - 4 h 14 min 31 s
+     - again from ``5_1_grt.odb``: 25,731, 3,611, 2,511, 62, 5, 5 and 0 violations
+       (iterations of 50 min 12 s, 1 h 19 min 34 s, 1 h 5 min 32 s, 37 min 54 s, then
+       about 15 min each); peak 29.0 GB. Release 1.0's build had 25,011, 3,411, 2,325,
+       75, 5, 5 and 0 in 1 h 56 min.
+   * - fill, final report, GDS (``5_3`` to ``6_*``), from 19:39
+     - about 9 min
+     - base variant, 0.87% static drop in the flow's own report
+   * - timing ECO (``5_3_eco_vt``, then the eco variant's report and GDS), from 19:48
+     - about 10 min
+     - 11 threshold-voltage swaps (below); the 33 nets on the swapped cells lost their
+       wires
+   * - hand-off views (``make views``), from 19:57
+     - about 7 min
+     -
+   * - ``signoff run signoff/bpu.toml -j 6``, from 20:04:41
+     - stopped at about 20:17
+     - ``lvs`` failed on 33 open nets (below); the run and the own checks after it
+       were stopped
 
 The global route's congestion, after its extra iterations:
 
@@ -208,23 +235,41 @@ adjustment is the first thing to try for a faster route, judged at global route 
 in the first iteration. It was not tried here, since it would change the release
 candidate.
 
-Where the build stands
-----------------------
+The first ECO and its open nets
+-------------------------------
 
-The build had not ended when this record was committed, at 14:55 UTC during
-iteration 3 of the detailed route: its stages and figures above are those it had
-reached. Its violation counts ran 3 to 8% above those of release 1.0's build after
-each of the first three iterations, and its iterations took far longer: 3 h 41 min of
-detailed routing so far against 1 h 56 min for all of release 1.0's. What takes the
-time was not traced. CI's run beside it at nice 19 (12:55 to 13:31 UTC) took cores from
-it for about half an hour. It runs in ``/var/cache/bpu/clean/bpu`` (a clone of 08679f9)
-with its own ``build/``. Where the run is cut off, ``make signoff`` in the same folder
-goes on from the last saved stage, since each stage is redone only when its inputs'
-content changes or its result is missing. A detailed route that was cut off starts
-again from ``5_1_grt.odb``. The record will then give both parts of the run.
+Before the ECO, the flow's own timing of the routed database (``5_3_eco_vt.log``, func
+mode, its own extraction, slow and fast corners loaded together) read setup -9.53 ps on
+six endpoints (TNS -25.2 ps, the worst ``u_update/read_stage[118]``) and hold +1.36 ps.
+``repair_timing`` with threshold-voltage swaps only cleared setup with 11 swaps: nine
+``u_update`` cells (four ``BUFx3``, ``BUFx2`` and ``BUFx6f`` repair buffers from L, three
+gates from R and two ``SDFHx1`` from L, all to SL) and ``u_tap/tdo`` (``SDFLx1``, L to
+SL), whose path into ``scan_lockup_4_1`` read 0.00 ps after it, as a latch that borrows.
+The ``clk`` port registers' worst arrival read 22.5 ps from their mean of 408.0 ps
+(15 ps inside the 53.3 ps window is the script's target), so no clock buffer was swapped.
 
-Still to do for the release: the rest of the build (detailed route, fill and GDS, the
-ECO, the views, the sign-off run and the own checks); then the views and
-``runs/signoff.csv`` renewed from its database, ``signoff run signoff/bpu.toml
---release`` on it from the release commit, the gate-level MBIST and scan records on its
-netlist, and its margins against release 1.0, each with its cause where it is thinner.
+On that database sign-off's ``lvs`` failed: 33 of 63,771 nets open in the GDS, among them
+``clknet_leaf_247_clk_regs``, ``clknet_leaf_243_clk_regs``,
+``clknet_3_0__leaf_tck_root``, ``u_tap/_071_`` and ``u_update/_01112_``; the other
+checks that had ended (placement, size, structure, grid, design, crossings, equiv)
+passed. ``signoff run --only lvs -D variant=base`` on the routed database before the ECO
+passed with 0 of 63,771 nets open. Reading both databases showed the cause: in the ECO's
+database exactly those 33 nets, the nets of the 11 swapped cells, had no wire at all.
+The ECO session starts the incremental global router before the swaps (without it the
+swap stops the session in the router's callback), and that router dropped the detailed
+wires of every net on a changed cell. Release 1.0's ECO made one swap, with
+``replace_cell`` on a clock buffer, and its ``lvs`` passed; what differs between the two
+ways of swapping inside the router was not traced.
+
+The fix, commit 0058ac4: ``flow/eco_vt.tcl`` still lets ``repair_timing`` choose the
+swaps, then lists them by instance, reads the routed database again from disk into a
+second database, applies each swap there with ``swapMaster`` (which moves no wire), and
+writes that. It stops if a swap is not between flavours of one cell, or if the count of
+signal nets of two or more pins with no wire differs from the routed database's. That
+count reads 33 on the faulty ECO database and 0 on the routed one.
+
+**Second ECO run, same folder.** ``git pull`` of 0058ac4 into the build's clone (it also
+brought the views of the first ECO and the spare listing's reach table, neither of
+which the flow reads), then ``make signoff`` again at 20:18:27 UTC. Every stage up to the
+routed database stood (the base GDS was merged again from the same DEF), and only the
+ECO, its report and GDS, the views, the sign-off run and the own checks ran again.
