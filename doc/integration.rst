@@ -362,9 +362,10 @@ whenever ``test_mode`` is high. ``scan_en`` is the shift enable and also the tes
 of every clock gate. The shift mode is constrained with ``scan_en`` free, so capture is
 timed at the 10 ns shift clock as well. Capture at the core clock is not timed.
 
-There are 12 chains from ``scan_in[k]`` to ``scan_out[k]``, of 982 to 984 flops each,
-with 66 lockup latches where a chain passes between the ``clk``, ``cfg_clk`` and ``tck``
-trees. Every chain runs east in one lane and back west in the next, so both its ends sit
+There are 12 chains from ``scan_in[k]`` to ``scan_out[k]``, of 984 to 986 flops each
+(the 32 spare flops among them), with 42 lockup latches where a chain passes between
+the ``clk``, ``cfg_clk`` and ``tck`` trees (release 1.1 build, ``runs/scan_final.rst``;
+release 1.0 had 982 to 983 flops and 34 latches). Every chain runs east in one lane and back west in the next, so both its ends sit
 on the west edge. The scan flop (``SDFHx1``) has only an inverted output, so the data
 inverts at every stage. The chain order file lists every element with its cell and
 clock. The project's scan shift simulation (``make scan-sim``) passes all 12 chains of

@@ -1,6 +1,40 @@
 MBIST on the routed netlist
 ===========================
 
+Release 1.1
+-----------
+
+``make mbist-gate`` was run on the netlist of the release 1.1 database: ``6_final.v`` of
+the ECO variant of its clean build (``release_1_1.rst``), md5
+``b6a6a3cbfb0f1d0c6b5b9067e17122de``, copied out of the results folder at 19:55 UTC. The
+ECO was run twice in that build (the second time to keep the routed wires of the
+swapped cells), and both runs wrote a netlist with this md5. Four-state Icarus, 243 s in
+all (compile 13 s, stuck-bit run 110 s):
+
+.. code-block:: text
+
+   mbist_gate: 63886 instances, 14 macros found
+   mbist_gate: IDCODE 1b9e0001
+   mbist_gate: start at 2173.170 ns (Update-DR, mask 3fff), cycle 2037
+   mbist_gate: busy 2566 core cycles at be_upd_ready, cycles 2080 to 4645, 2218.736 to 4954.822 ns
+   mbist_gate: clean, four-state: final status 0001, failing: none
+   mbist_gate: stuck: stuck bits u_btb2 bit 37 at 1, u_t3_bank0 bit 12 at 0, expected to fail: u_btb2, u_t3_bank0
+   mbist_gate: stuck, four-state: final status 1011, failing: u_btb2, u_t3_bank0
+   mbist_gate: PASS: clean, four-state, stuck, four-state as expected, 243 s
+
+Every time, cycle and flag is the same as in the runs on the earlier netlists below: all
+14 macros pass in the clean run, and in the stuck-bit run exactly ``u_btb2`` and
+``u_t3_bank0`` fail.
+``make mbist-gate-cases`` on the same netlist (146 s) failed on ``wrong_macro.case`` and
+stopped as unable to run on a missing netlist, as it should.
+The Verilator run (``make mbist-gate-verilator``) was not repeated on this netlist.
+
+The runs below were made on the netlist of the first routed pass and then on release
+1.0's, as they say.
+
+First routed pass
+-----------------
+
 March C- was started on all 14 macros of the routed netlist and read back through the
 TAP, as a tester would do it. The netlist is ``6_final.v`` of the first routed pass (base
 variant, ``build/flow/results/asap7/bpu/base``), built by the scripts of commit d7ce110

@@ -81,6 +81,80 @@ gate input on a signal net, a driven output, an open scan input, an open clock a
 flop on another unit's clock, and stop as unable to run on a truncated file and an
 unparsed plan line.
 
+On the release database (``make check-spares`` on the ECO variant's ``6_final.odb``) the
+same six items pass with the same counts, 0.552% of 9,552.7 um2. Its listing also gives
+each unit's reach, the distance from the centre of each of the unit's cells to the
+centre of its nearest cluster of that unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Clusters
+     - Median (um)
+     - 95% (um)
+     - Farthest (um)
+   * - ``u_lookup0``, ``u_lookup1``
+     - 3,618, 3,479
+     - 4, 4
+     - 19.5, 24.1
+     - 48.9, 45.3
+     - 60.8, 57.4
+   * - ``u_history``
+     - 6,548
+     - 4
+     - 10.3
+     - 37.4
+     - 116.9
+   * - ``u_update``
+     - 6,215
+     - 4
+     - 15.0
+     - 36.9
+     - 52.1
+   * - ``u_ftq0``, ``u_ftq1``
+     - 14,379, 14,705
+     - 4, 4
+     - 21.9, 20.5
+     - 79.1, 71.0
+     - 97.5, 99.3
+   * - ``u_arbiter``
+     - 2,828
+     - 3
+     - 12.1
+     - 44.8
+     - 66.4
+   * - ``u_mbist``
+     - 716
+     - 2
+     - 6.2
+     - 23.3
+     - 123.0
+   * - ``u_tap``
+     - 366
+     - 1
+     - 4.6
+     - 7.9
+     - 26.9
+   * - ``u_csr``
+     - 223
+     - 1
+     - 7.8
+     - 36.2
+     - 92.2
+   * - ``u_tables``
+     - 3,905
+     - 1
+     - 69.9
+     - 143.1
+     - 160.8
+
+A weakness this shows: the tables' logic lies along the whole macro row, and its one
+cluster is 70 um from half of it and up to 161 um from the rest, so a fix there would
+borrow a neighbouring unit's cluster or run long wires. The queues, the largest units,
+have a 95th percentile of 71 to 79 um.
+
 The clusters stand within 5 um of their targets (the medians of their unit's cells),
 except where a cluster of the CSR block met the core's west edge. Distances from a
 cell to its nearest cluster were not re-measured for the committed plan. Each scan_en
@@ -273,3 +347,248 @@ brought the views of the first ECO and the spare listing's reach table, neither 
 which the flow reads), then ``make signoff`` again at 20:18:27 UTC. Every stage up to the
 routed database stood (the base GDS was merged again from the same DEF), and only the
 ECO, its report and GDS, the views, the sign-off run and the own checks ran again.
+
+Sign-off of the second ECO run
+------------------------------
+
+``signoff run signoff/bpu.toml --record -j 6 --out build/signoff/record`` from commit
+abdbbbe (the views of this run committed), with ``build/`` linked to the clean build's,
+started at 20:34 UTC beside the clean build's own sign-off run (same database, views of
+the first ECO, so ``rebuilt`` fails there by construction). Its checks, item by item:
+
+* ``lvs`` passes now: no net is open.
+* ``clocks`` fails on 3 of its 27 items, the clock slew in each mode at the typical
+  corner: 61.874 ps against at most 60 ps, at ``u_ftq0/entry_meta[1296]/CLK``, 5 of
+  11,869 clock pins over. Release 1.0 read 57.7 ps there.
+* Every other check that ended passed: lock (the limits equal the locked ones),
+  rebuilt, placement, size, design, structure, grid, crossings, equiv, parasitics,
+  electrical (19 items), slack (54), corners, coverage, power, macros, bench (17),
+  rtl, ir, exceptions, constrained, sdc (31), routing and gatesim (24). frozen and
+  antenna are not applicable (nothing frozen; the kit has no antenna rules).
+
+The run ended at 21:07 UTC (33 min 22 s)::
+
+    SIGNOFF FAIL bpu (not signed off): 28 passed; failed: clocks; not applicable:
+    frozen, antenna, levels, faults, record
+
+It wrote this database's figures to ``runs/signoff.csv`` (``--record``); since the run
+failed, that file was restored to release 1.0's figures and is not part of this record.
+
+The clock slew miss
+-------------------
+
+The flow's own timing of the same database (one slow-corner session on its SPEF) puts
+the slowest clock edges on two leaves of the queue ``u_ftq0``, both ``split_4`` leaves of
+an entry's clock gate: ``clknet_2_2_0_u_ftq0/g_entry[2].gated_clk_split_4`` (67.2, 67.1
+and 65.8 ps at ``entry_meta[1296]``, ``[1298]`` and ``[1292]``) and
+``..._g_entry[1].gated_clk_split_4`` (67.0, 66.7 and 65.4 ps at ``entry_meta[1426]``,
+``[1428]`` and ``[1422]``), then ``g_entry[0]``'s (60.7 ps). Each is one ``BUFx12_L``
+with 10 flops, so the slew comes from the length of the leaf's wire, not its load:
+the clock gate's split put flops of these entries far apart in the queue's area. The
+tree report (below) shows the gated tree otherwise as in release 1.0. The leaves were
+not measured further.
+
+The fix that fits the ECO stage without moving a wire is a threshold-voltage swap of
+those leaf buffers to SLVT (``BUFx12_SL`` drives harder): the ECO already swaps clock
+buffers for the port-register window in this way, and the routed wires stand. It was
+not made in this build: the slew miss was read at 21:02 UTC, and one more round of ECO, views and
+sign-off run would not have ended before this record was committed. So release 1.1
+is not signed off, and this is the first thing to do.
+
+Worst paths
+-----------
+
+From that run's ``report.json``, every mode at every corner. Sign-off's worst setup is
+0 ps in every mode and corner on ``u_tap/tdo`` to the lockup latch ``scan_lockup_4_1``, a
+``tck`` path into a latch that borrows, as in release 1.0. The flow's own timing of the
+same database (slow corner, one session, its own SPEF) puts the worst other setup
+endpoints at +9.0 ps (``u_tables/u_t1_bank0/u_macro/wen_in`` from
+``u_lookup1/l2_valid``, an SRAM pin whose view is typical only) and +16.7 ps at a
+register (``u_history/segment_tag_fold[58]`` from ``u_lookup0/l2_meta[42]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Hold, worst and its path
+     - Output setup, worst
+     - Output hold, worst
+   * - func and mbist, SS
+     - +13.7 ps, ``u_ftq1/entry_meta[522]/QN`` to ``u_ftq1/entry_meta[782]/SI``
+     - +319.1 ps, to ``be_upd_ready``
+     - +95.1 ps, to ``fe_s0_pc[17]``
+   * - func and mbist, TT
+     - +10.8 ps, the same path
+     - +376.0 ps, to ``be_upd_ready``
+     - +61.8 ps, to ``fe_s0_pc[17]``
+   * - func and mbist, FF
+     - +1.4 ps, ``u_tables/u_t3_bank0/data_q/QN`` to ``u_tables/u_t3_bank0/u_macro/wdata_in[63]``
+     - +408.3 ps, to ``be_upd_ready``
+     - +41.5 ps, to ``fe_s0_pc[17]``
+   * - shift, SS
+     - +13.7 ps, as func
+     - +850.7 ps, to ``tdo``
+     - +94.6 ps, to ``fe_s0_pc[17]``
+   * - shift, TT
+     - +10.8 ps, as func
+     - +875.1 ps, to ``tdo``
+     - +59.9 ps, to ``fe_s0_pc[17]``
+   * - shift, FF
+     - +1.4 ps, as func
+     - +893.2 ps, to ``tdo``
+     - +42.0 ps, to ``fe_s0_pc[17]``
+
+Margins against release 1.0
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``release.rst``)
+     - Release 1.1 candidate (run above)
+   * - hold, FF / TT / SS
+     - +4.3 / +13.2 / +16.8 ps
+     - +1.4 / +10.8 / +13.7 ps
+   * - clock slew, TT
+     - 57.7 ps of 60 (``u_lookup1/l2_meta[124]``)
+     - 61.9 ps, 5 pins over (``u_ftq0/entry_meta[1296]``)
+   * - ``clk`` port-register window, SS / TT / FF
+     - 45.3 / 46.5 / 49.0 ps of 53.3
+     - 32.0 / 27.1 / 24.3 ps of 53.3 (``u_history/redirect_target[6]``)
+   * - ``cfg_clk`` port-register window, SS
+     - 12.0 ps of 106.7
+     - 11.7 ps of 106.7
+   * - register setup, SS (flow's own timing)
+     - +10.8 ps (an ICG enable), +13.0 ps at a register
+     - +9.0 ps at an SRAM pin, +16.7 ps at a register
+   * - data slew, worst
+     - 301.3 ps (FF)
+     - 301.3 ps (SS, ``u_arbiter/_5014_/B``)
+   * - hold cells
+     - 2,840 (283.0 um2)
+     - 2,766 (277.9 um2; ``make hold-classes``)
+   * - wire
+     - 548,160 um
+     - 535,732 um
+   * - power, MBIST workload
+     - 36.2 mW
+     - 36.1 mW
+   * - IR drop, VDD / VSS
+     - 1.08% / 1.10% (7.73 mV)
+     - 1.21% (8.49 mV) / 1.18% (8.28 mV)
+   * - cell area
+     - 9,522.9 um2
+     - 9,552.7 um2 (with 52.7 um2 of spares)
+   * - die
+     - 31,183 um2
+     - 30,046.8 um2 (at most 30,050)
+
+What is thinner, and why, as far as it was read:
+
+* **Clock slew.** Above: two ``split_4`` leaves of ``u_ftq0``'s entry clock gates, 10
+  flops each on a long wire. Release 1.0's worst was on a ``u_lookup1`` leaf. The leaf
+  buffers are to be swapped to SLVT.
+* **Hold at FF**, +1.4 ps against +4.3 ps. The worst path is a write-data register of
+  ``u_t3_bank0`` into its own macro's data pin, and the next four are the same
+  macro's bits 61, 60, 59 and 58 (+2.7 to +5.7 ps in the flow's own timing). The macro's
+  timing comes from its typical-only view, and its clock pin hangs on the SRAM
+  clock tree, whose early arrivals spread over 30.1 ps at the fast corner (release 1.0:
+  25.7 ps at the slow corner; the fast corner was not recorded then). The flow's hold
+  repair works to a 10 ps margin at global route; what took this path below it after
+  detailed route (its wire, or that leaf's arrival) was not traced. At TT and SS the
+  worst hold is a scan hop inside ``u_ftq1``. Integration reads hold inside a block
+  some picoseconds worse in flat timing than alone, so +1.4 ps is thin for the top.
+* **IR drop** rose from 7.73 to 8.49 mV on the smaller die, both at the SRAM clock
+  buffers in the macro row; it stays at half the 2.4% limit.
+* **Thicker:** the ``clk`` port-register window (24 to 32 ps against 45 to 49 ps,
+  without any clock-buffer swap), register setup at SS (+16.7 ps), 74 fewer hold cells
+  and 2.3% less wire. The ``clk`` tree's ungated registers arrive within 46.9 ps at SS
+  (release 1.0: 96.1 ps), which is what the port window reads.
+
+Clock trees
+-----------
+
+``make clock-report`` on the release database (own extraction and derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Sinks
+     - Mean, SS / FF (ps)
+     - Spread, SS / FF (ps)
+     - Levels
+     - Clock buffers
+   * - ``clk`` ungated registers
+     - 4,213
+     - 407.1 / 206.9
+     - 46.9 / 33.8
+     - 10
+     - 402
+   * - ``clk`` gated registers
+     - 7,484
+     - 388.9 / 196.6
+     - 68.7 / 35.4
+     - 6 to 9
+     - 1,024
+   * - SRAM clock pins
+     - 24
+     - 427.2 / 216.8
+     - 44.6 / 30.1
+     - 10
+     - 37
+   * - ``cfg_clk``
+     - 80
+     - 412.6 / 215.7
+     - 3.8 / 2.5
+     - 15
+     - 22
+   * - ``tck``
+     - 92
+     - 115.4 / 55.0
+     - 5.2 / 4.8
+     - 2
+     - 9
+
+Release 1.0 at SS: ungated 416.7 ps mean and 96.1 ps spread (405 buffers), gated 404.7
+and 78.0 (1,028), SRAM pins 434.9 and 25.7 (39), ``cfg_clk`` 436.0 and 4.8 (23), ``tck``
+115.6 and 4.0 (9). The SRAM pins' spread grew from 25.7 to 44.6 ps at SS.
+
+IR map
+------
+
+The static drop of the run above, worst millivolts per 10 um bin on VDD from its
+``ir/VDD.voltage.csv`` (``scripts/ir_map.py --supply 0.7``), north at the top; a dot is a
+bin with no point of the table (over a macro). The worst is 8.49 mV (1.21%) on VDD at
+``clkbuf_sram_1`` and 8.28 mV (1.18%) on VSS at ``clkbuf_sram_7``, both in the SRAM
+row::
+
+      80   2  2  2  2  2  3  3  3  4  4  4  3  4  3  3  3  3  3  4  4  3  3  3  3  3  3  3  4  4  4  4  5  4  4  4
+      70   2  2  2  2  2  2  3  4  4  4  4  3  3  3  3  3  4  4  4  4  4  4  4  3  3  3  3  3  4  4  4  4  4  4  4
+      60   2  2  2  2  2  2  3  4  4  4  4  4  4  4  3  4  4  4  4  4  5  4  4  3  3  3  3  4  4  4  4  4  4  4  4
+      50   2  2  2  2  2  2  3  4  4  4  4  4  4  3  3  3  4  4  4  5  5  4  4  3  2  2  4  4  5  5  4  4  4  4  4
+      40   2  2  3  2  2  3  4  4  5  5  5  5  5  5  4  4  4  4  5  5  5  5  4  4  3  3  5  5  5  5  5  5  5  4  4
+      30   2  3  3  3  4  5  6  6  5  6  6  5  .  4  4  4  4  5  5  .  5  5  .  5  6  6  6  8  6  6  5  5  5  4  4
+      20   2  3  3  4  4  5  5  5  .  5  5  .  5  5  5  5  5  5  5  5  5  5  5  .  5  6  .  6  6  5  5  4  5  4  4
+      10   2  3  3  4  5  5  5  5  5  4  5  .  .  5  5  4  4  5  5  .  5  5  .  6  6  7  6  7  6  5  5  4  4  4  4
+       0   1  2  3  4  5  5  5  5  .  3  3  .  .  5  5  5  5  5  5  .  4  4  .  .  6  6  .  5  5  4  4  4  4  4  4
+
+Layout
+------
+
+``runs/layout_final.png`` (``make layout-png`` on the release database, the same
+picture for both ECO runs): the macro row on the south edge, the queues along the
+north edge, and the spare clusters drawn black.
+
+What is left
+------------
+
+* The clock slew fix (SLVT leaf buffers on the two ``u_ftq0`` leaves, and the third at
+  60.7 ps in the flow's own timing for margin), then the ECO, views and sign-off run
+  again on the same routed database.
+* Then ``--record`` and ``--release`` from the release commit, and the own checks on
+  that database. The clean build's own checks on this database were still running
+  when this record was committed; the chain trace above comes from its views step,
+  and the scan shift simulation of the 1.1 netlist has no result here yet.
+* The hold margin at FF (+1.4 ps) is traced only as far as above.

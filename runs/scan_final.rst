@@ -1,13 +1,12 @@
 Scan chains of the routed database
 ==================================
 
-The chains of the release 1.0 database (``release.rst``; the ECO variant,
+The chains of the release 1.1 database (``release_1_1.rst``; the ECO variant,
 ``build/flow/results/asap7/bpu/eco/6_final.odb``, built by ``make signoff`` from the RTL
-of dafc9b4, the flow scripts of commit b300041 and the ECO of commit dc1011f) were traced
-from the database and shifted through in simulation, as part of that run's own checks.
-These are the chain results of the hand-off. The first closure pass's chains
-(scripts of 69b85ec) had the same lengths, lockup latches and longest hops, and from 2
-to 10 hop buffers more or fewer on each chain.
+of dafc9b4, the flow scripts of commit 08679f9 and the ECO of commit 0058ac4) were
+traced from the database and shifted through in simulation, as part of that build's
+views and own checks. These are the chain results of the hand-off. Release 1.0's
+chains (scripts of b300041, ``release.rst``) are given after them.
 
 Chain order
 -----------
@@ -28,73 +27,78 @@ on two chains or a scan flop on none (``scan-chains-final-cases``).
      - Hop buffers
      - Longest hop (um)
    * - 0
-     - 982
-     - 8
-     - 254
-     - 26.2
-   * - 1
-     - 982
-     - 6
-     - 191
-     - 27.0
-   * - 2
-     - 982
-     - 2
-     - 116
-     - 26.7
-   * - 3
-     - 983
-     - 2
-     - 195
-     - 26.3
-   * - 4
-     - 982
-     - 2
-     - 243
-     - 26.6
-   * - 5
-     - 982
-     - 2
-     - 153
+     - 984
+     - 14
+     - 256
      - 26.8
-   * - 6
-     - 983
-     - 2
-     - 158
+   * - 1
+     - 985
+     - 6
+     - 213
      - 26.9
+   * - 2
+     - 985
+     - 2
+     - 117
+     - 26.9
+   * - 3
+     - 986
+     - 2
+     - 174
+     - 26.5
+   * - 4
+     - 986
+     - 4
+     - 183
+     - 26.8
+   * - 5
+     - 986
+     - 2
+     - 246
+     - 26.9
+   * - 6
+     - 985
+     - 2
+     - 177
+     - 27.0
    * - 7
-     - 982
+     - 984
      - 2
-     - 155
-     - 26.7
+     - 149
+     - 26.8
    * - 8
-     - 983
+     - 984
      - 2
-     - 160
+     - 148
      - 26.9
    * - 9
-     - 982
+     - 986
+     - 2
+     - 152
+     - 26.8
+   * - 10
+     - 985
      - 2
      - 133
      - 27.0
-   * - 10
-     - 983
-     - 2
-     - 137
-     - 26.9
    * - 11
-     - 983
+     - 985
      - 2
-     - 134
-     - 26.9
+     - 119
+     - 26.8
 
-The 11,789 scan flops sit on 12 chains of 982 to 983, with 34 lockup latches where a
-chain passes between the ``clk``, ``cfg_clk`` and ``tck`` trees and a longest hop of 27.0
-um. By tree, 11,660 elements are on ``clk``, 78 on ``cfg_clk`` and 85 on ``tck``. The one
-falling-edge flop, ``u_tap/tdo``, heads chain 5. Each lockup latch is clocked from the
-leaf of the flop before it. The hop buffers are hold cells and repair buffers on the
-QN-to-SI hops. ``check_floorplan.py`` on the same database passes balance, hops, chain
-ends and lockups.
+The 11,821 scan flops (11,789 of the logic and the 32 spare flops) sit on 12 chains of
+984 to 986, with 42 lockup latches where a chain passes between the ``clk``,
+``cfg_clk`` and ``tck`` trees and a longest hop of 27.0 um. By tree, 11,694 elements
+are on ``clk``, 80 on ``cfg_clk`` and 89 on ``tck``; the spare flops of the TAP and the
+CSR block are among those of their own trees. The one falling-edge flop, ``u_tap/tdo``,
+heads chain 4. Each lockup latch is clocked from the leaf of the flop before it.
+The hop buffers are hold cells and repair buffers on the QN-to-SI hops.
+
+Release 1.0's chains had 982 to 983 flops, 34 lockup latches and a longest hop of
+27.0 um. The 8 more lockup latches of release 1.1 are the restitch's, after the tree,
+where chains of the new placement cross between trees more often (chain 0 alone has
+14); that was not traced further.
 
 Shift simulation
 ----------------

@@ -12,12 +12,16 @@ Routed layout of release 1.0 (`runs/release.rst`): the 14 macros in one row on t
 along the north edge, the lookup pipelines (orange), the history (green), the arbiter (red) and the update unit
 (purple) at mid-length, the test and control units (pink) at the west edge, and fill (grey).
 
-**Release 1.1 is not signed off yet.** Its candidate, commit 08679f9, is the RTL of release 1.0 (commit dafc9b4,
-frozen) at the outline that the present die limit gives (core 344.52 x 84.51 um, die 346.68 x 86.67 um, 30,046.8
-um2), with 32 clusters of spare cells for a later metal-only fix (`doc/integration.rst`). One `make signoff` of a
-clean clone of 08679f9 started at 2026-12-21 10:26 UTC; it had passed global route (52.59% utilization, no
-overflow) and was in detailed routing when this record was written (`runs/release_1_1.rst`). Until it is done,
-release 1.0 is the signed-off release.
+**Release 1.1 is not signed off yet.** Its candidate is the RTL of release 1.0 (commit dafc9b4, frozen) at the
+outline that the present die limit gives (core 344.52 x 84.51 um, die 346.68 x 86.67 um, 30,046.8 um2), with 32
+clusters of spare cells for a later metal-only fix (`doc/integration.rst`). Its clean build (`runs/release_1_1.rst`:
+a fresh clone of 08679f9 with `make signoff`, the detailed route run again in the same folder after a stop, and the
+ECO of commit 0058ac4) routed with 0 violations. On its database, sign-off's run from commit abdbbbe passed every
+check but `clocks`: the clock slew at the typical corner reads 61.9 ps against 60 ps on 5 of 11,869 clock pins, all
+on two 10-flop leaves of the queue `u_ftq0`. The first ECO of that build dropped the wires of the 33 nets on its
+swapped cells (`lvs` found them open); commit 0058ac4 fixed that. The views in `views/` are this candidate's; release
+1.0's are in its tag. Until release 1.1 passes, release 1.0 is the signed-off release, and the figures below are its
+own.
 
 **Release 1.0 is commit 2fb263b** (tag `v1.0`), at a die of 31,183 um2 with no spare cells. To build it, check out
 the tag in a fresh clone and run `make signoff` there; its own limits file and views come with it, and the
@@ -82,12 +86,14 @@ the chain order; written by `make views` and copied by `make views-commit`, comp
 and the hand-off documents (`doc/tap.rst` with its TCK listing checked against the RTL, `doc/integration.rst`). GDS,
 netlist and SPEF are built by `make views` and not committed.
 
-Open: release 1.1. Its one clean build has to finish (detailed route, ECO, views, the sign-off run and the own
-checks), then the views and `runs/signoff.csv` are renewed from its database, `signoff run signoff/bpu.toml
---release` is run on it, and the MBIST and scan records are redone on its netlist. Its margins against release 1.0
-(hold at the fast corner, clock slew at the typical corner, the `clk` port-register window and the register setup
-margin) are not yet known. Release 1.0's own record says that the 10 ps rise in clock slew and the 115 extra hold
-cells against the closure pass were not traced, and that is still so.
+Open: release 1.1. Its clock slew at the typical corner (61.9 ps, 5 pins over 60 ps on two leaves of `u_ftq0`) is
+to be fixed by swapping those leaf buffers to SLVT in the ECO stage, which moves no wire; then the ECO, views and
+sign-off run again on the same routed database, `runs/signoff.csv` is renewed by `--record`, and `signoff run
+signoff/bpu.toml --release` is run from the release commit. The gate-level MBIST record is done on its netlist
+(`runs/mbist_final.rst`) and the chain trace in `runs/scan_final.rst`; the scan shift simulation of its netlist, and
+the margins against release 1.0 with their causes (`runs/release_1_1.rst` gives what is known), are still to come.
+`runs/signoff.csv` still holds release 1.0's figures. Release 1.0's own record says that the 10 ps rise in clock slew
+and the 115 extra hold cells against the closure pass were not traced, and that is still so.
 
 Known limits, listed in `doc/integration.rst`: the SRAM views are typical only, so every figure that rests on them is
 an estimate; no metal fill is drawn; the TAP's IDCODE has a zero manufacturer field and `tdo` is never high
