@@ -588,7 +588,23 @@ What is left
   60.7 ps in the flow's own timing for margin), then the ECO, views and sign-off run
   again on the same routed database.
 * Then ``--record`` and ``--release`` from the release commit, and the own checks on
-  that database. The clean build's own checks on this database were still running
-  when this record was committed; the chain trace above comes from its views step,
-  and the scan shift simulation of the 1.1 netlist has no result here yet.
+  that database.
+
+Own checks of the clean build
+-----------------------------
+
+The clean build's ``make signoff`` ran its own sign-off run (``SIGNOFF FAIL bpu (not
+signed off): 26 passed; failed: clocks, rebuilt, record``: its checkout held the views
+of the first ECO and release 1.0's ``runs/signoff.csv``, and the clean clone's folder has
+no lock beside it, so ``lock`` was not applicable there) and then the own checks on the
+release database: bump points equal to the committed ones; floorplan and chains
+passed; cells passed (utilization 52.59% of 29,115 um2 in the 52.0 to 53.0% window,
+SLVT 10.69%, hold cells 2.91% of cell area, 2,766 cells); spares passed; the reset X
+check passed (11 outputs known in all 301 samples); the chain trace passed (12 chains of
+984 to 986 flops, 42 lockup latches); the scan shift simulation in Verilator passed (12
+chains, 24,252 bits, 68 s). The four-state Icarus shift simulation passed the same 12 chains and 24,252 bits in
+861 s, against its time-out of 3,600 s (release 1.0's record: 664 s), and the scan bad
+cases failed or stopped as they should. The own checks ended ``own-checks: all passed``;
+``make signoff`` then exited with status 2 for its failed sign-off run, at 21:25 UTC,
+4,054 s after its start from 0058ac4.
 * The hold margin at FF (+1.4 ps) is traced only as far as above.

@@ -104,15 +104,19 @@ Shift simulation
 ----------------
 
 ``make scan-sim`` (``scripts/scan_shift.py``) shifts the patterns 0011 and a
-pseudo-random one through every chain of the routed netlist, 999 cycles each and then
-999 cycles of flush, with the traced order as ``--order``, and checks every bit at
-``scan_out``. With Verilator all 12 chains pass (24,176 bits checked, 44 s), and so they
-do four-state in Icarus with the kit's own flop models (``make scan-sim-icarus``,
-664 s). The chains
-of odd length end inverted, since ``SDFHx1`` has only an inverted output, and the
-simulation expects that. Its bad cases (``scan-sim-cases``: an SI taken from another
-chain, two swapped flops, an unparsed order file, a missing netlist) were run on the
-release netlist in the same run and fail as they should.
+pseudo-random one through every chain of the routed netlist, for the longest chain's
+delay plus a margin (1,002 cycles each on release 1.1's netlist, 999 on release 1.0's)
+and then as many cycles of flush, with the traced order as
+``--order``, and checks every bit at ``scan_out``. On the release 1.1 netlist, in the
+clean build's own checks, all 12 chains pass in Verilator (24,252 bits checked, 68 s)
+and four-state in Icarus with the kit's own flop models (``make scan-sim-icarus``,
+861 s against a time-out of 3,600 s). Release 1.0's netlist passed the same way
+(24,176 bits, 44 s and 664 s). The chains of odd length end inverted, since ``SDFHx1``
+has only an inverted output, and the simulation expects that. Its bad cases
+(``scan-sim-cases``: an SI taken from another chain, two swapped flops, an unparsed
+order file, a missing netlist) were run on the release 1.1 netlist in the same own checks
+and fail as they should (the two bad orders), or stop as unable to run (the unparsed
+order and the missing netlist). The own checks ended ``own-checks: all passed``.
 
 What was not run
 ----------------

@@ -89,9 +89,11 @@ netlist and SPEF are built by `make views` and not committed.
 Open: release 1.1. Its clock slew at the typical corner (61.9 ps, 5 pins over 60 ps on two leaves of `u_ftq0`) is
 to be fixed by swapping those leaf buffers to SLVT in the ECO stage, which moves no wire; then the ECO, views and
 sign-off run again on the same routed database, `runs/signoff.csv` is renewed by `--record`, and `signoff run
-signoff/bpu.toml --release` is run from the release commit. The gate-level MBIST record is done on its netlist
-(`runs/mbist_final.rst`) and the chain trace in `runs/scan_final.rst`; the scan shift simulation of its netlist, and
-the margins against release 1.0 with their causes (`runs/release_1_1.rst` gives what is known), are still to come.
+signoff/bpu.toml --release` is run from the release commit. On its netlist the gate-level MBIST record (`runs/mbist_final.rst`), the chain trace and
+the scan shift simulation in Verilator and four-state Icarus (`runs/scan_final.rst`) pass, and so do the own checks
+(utilization 52.59%). Its margins against release 1.0 are in `runs/release_1_1.rst`: hold at FF is thinner (+1.4 ps
+against +4.3 ps, into an SRAM data pin, not traced to its end) and the clock slew is over; the `clk` port-register
+window (24 to 32 ps against 45 to 49 ps) and register setup (+16.7 ps) are wider.
 `runs/signoff.csv` still holds release 1.0's figures. Release 1.0's own record says that the 10 ps rise in clock slew
 and the 115 extra hold cells against the closure pass were not traced, and that is still so.
 
