@@ -101,6 +101,7 @@ module bpu
   logic                      walk_busy;
   logic                      mbist_busy;
   logic                      mbist_done;
+  logic [1:0]                mbist_code;
   logic [13:0]               mbist_fail;
   logic                      tap_start_toggle;
   logic [13:0]               tap_mask;
@@ -273,8 +274,7 @@ module bpu
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
-    .mbist_done(mbist_done),
-    .mbist_busy(mbist_busy),
+    .mbist_code(mbist_code),
     .mbist_fail(mbist_fail),
     .tap_start_toggle(tap_start_toggle),
     .tap_mask(tap_mask),
@@ -292,6 +292,7 @@ module bpu
     .mbist_busy(mbist_busy),
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail),
+    .mbist_code(mbist_code),
     .bist_select(bist_select),
     .bist_enable(bist_enable),
     .bist_clear(bist_clear),

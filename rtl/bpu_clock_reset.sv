@@ -56,11 +56,13 @@ module bpu_clock_reset (
   assign rst_tap = ~trst_n_sync;
 
   // AXI reset, already synchronous to cfg_clk
+  // The port acts at the first edge that samples it low, and the registered copy holds the
+  // reset through the next edge, so a one-cycle pulse still clears the slave.
   always_ff @(posedge cfg_clk_root) begin
     axi_aresetn_q <= axi_aresetn;
   end
 
-  assign rst_axi = ~axi_aresetn_q;
+  assign rst_axi = ~axi_aresetn | ~axi_aresetn_q;
 
   // Flush pulse
   // The request lasts one cfg_clk cycle, and clk takes its rising edge.

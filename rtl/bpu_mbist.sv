@@ -15,6 +15,7 @@ module bpu_mbist (
   output logic        mbist_busy,
   output logic        mbist_done,
   output logic [13:0] mbist_fail,
+  output logic [1:0]  mbist_code,
 
   // Collar control
   output logic        bist_select,
@@ -322,6 +323,18 @@ module bpu_mbist (
         mbist_busy <= 1'b0;
         mbist_done <= 1'b1;
       end
+    end
+  end
+
+  // Status code for the TAP, read on tck
+  // Idle 00, busy 10, done 11: the start and the end of a run each change one bit. A core
+  // reset takes done to idle through 01, which reads as done, so that every change of the
+  // code is one bit and a tck sample sees the old status or the new one.
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      mbist_code <= {1'b0, mbist_code == 2'b11};
+    end else begin
+      mbist_code <= {mbist_busy | mbist_done, mbist_done};
     end
   end
 

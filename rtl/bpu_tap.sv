@@ -8,8 +8,7 @@ module bpu_tap (
   output logic        tdo,
 
   // MBIST, clk domain
-  input  logic        mbist_done,
-  input  logic        mbist_busy,
+  input  logic [1:0]  mbist_code,
   input  logic [13:0] mbist_fail,
   output logic        tap_start_toggle,
   output logic [13:0] tap_mask,
@@ -53,8 +52,10 @@ module bpu_tap (
   logic [31:0] dr_shift_next;
   logic [31:0] capture_value;
   logic [4:0]  dr_last;
+  logic [1:0]  code_sync;
   logic        done_sync;
   logic        busy_sync;
+  logic [13:0] fail_hold;
 
   // Register tms, tdi and the reset before use
   // Every TAP input then enters a flop first. The controller runs one tck edge behind the pins,
@@ -66,13 +67,29 @@ module bpu_tap (
   end
 
   // Synchronize the MBIST status
+  // The code changes one bit at a time (idle 00, busy 10, done 11 or 01), so each sample is
+  // the old status or the new one.
   bpu_sync #(
     .WIDTH(2)
   ) u_status_sync (
     .clk(tck),
-    .d({mbist_busy, mbist_done}),
-    .q({busy_sync, done_sync})
+    .d(mbist_code),
+    .q(code_sync)
   );
+
+  assign done_sync = code_sync[0];
+  assign busy_sync = code_sync[1] & ~code_sync[0];
+
+  // Hold the fail flags while done is seen
+  // They are loaded while done is low and have been stable since before done rose on clk,
+  // so the load at which done is first seen takes the final flags. A new run clears the
+  // flags on clk while done is still seen here, and the held copy keeps the old run's
+  // status until done falls.
+  always_ff @(posedge tck) begin
+    if (!done_sync) begin
+      fail_hold <= mbist_fail;
+    end
+  end
 
   // Follow tms
   always_comb begin
@@ -118,7 +135,7 @@ module bpu_tap (
         dr_last = 5'd13;
       end
       MBIST_STATUS: begin
-        capture_value = {16'd0, done_sync ? mbist_fail : 14'd0, busy_sync, done_sync};
+        capture_value = {16'd0, done_sync ? fail_hold : 14'd0, busy_sync, done_sync};
         dr_last = 5'd15;
       end
       default: begin

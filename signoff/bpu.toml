@@ -62,15 +62,15 @@ reason = "MBIST start toggle and Test-Logic-Reset level from the TAP, two flops 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.mbist_busy", "u_mbist.mbist_done"]
+from = ["u_mbist.mbist_code"]
 to = ["u_tap.u_status_sync.stage"]
-reason = "BIST busy and done levels, two flops on tck"
+reason = "BIST status code, two flops on tck; the code (idle 00, busy 10, done 11, and 01 on the way from done to idle in a core reset) changes one bit per clk cycle, and the clk to tck paths are bounded by one clk period, so a sample is the old status or the new one"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.mbist_fail"]
-to = ["u_tap.dr_shift"]
-reason = "fail flags are stable once the BIST is done and are captured only when the synchronized done is high"
+to = ["u_tap.fail_hold"]
+reason = "fail flags are stable from before done rises on clk; the tck copy loads only while the synchronized done is low, so it holds the final flags while done is seen, and Capture-DR reads it only then"
 
 [[crossing]]
 scheme = "qualified"
