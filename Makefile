@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 NUM_CORES = 8
-ROUTE_CORES = 12
+ROUTE_CORES = 14
 FLOW_DIR = build/flow
 RESULTS = $(FLOW_DIR)/results/asap7/bpu/base
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/bpu/eco
@@ -193,7 +193,7 @@ include $(wildcard mk/*.mk)
 
 # The README's test command: function checks and the flow through placement, side by side
 ci:
-	$(MAKE) model-test vectors-check check-floorplan-cases check-cells-cases check-spares-cases xcheck xcheck-cases tap-sequence-cases $(MACRO_LIBS)
+	$(MAKE) model-test vectors-check check-floorplan-cases check-cells-cases check-spares-cases xcheck xcheck-cases tap-sequence-cases status-crossing-cases $(MACRO_LIBS)
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:

@@ -26,3 +26,12 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # Same bound for the clk to tck direction
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# cfg_clk and tck have no phase relation either. No logic passes between them,
+# but a scan chain can step from one tree to the other through a lockup latch,
+# and scan_en held low does not remove that hop from timing. Bound it the same
+# way.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks cfg_clk] -to [get_clocks tck]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks cfg_clk]
