@@ -852,6 +852,125 @@
     axi_busy = 1'b0;
   endtask
 
+  // Names of the AXI valid and ready outputs that are not low
+  function automatic string axi_handshakes_high();
+    string names;
+    names = "";
+    if (axi_awready !== 1'b0)
+      names = {names, " awready"};
+    if (axi_wready !== 1'b0)
+      names = {names, " wready"};
+    if (axi_bvalid !== 1'b0)
+      names = {names, " bvalid"};
+    if (axi_arready !== 1'b0)
+      names = {names, " arready"};
+    if (axi_rvalid !== 1'b0)
+      names = {names, " rvalid"};
+    return names;
+  endfunction
+
+  // Reset the AXI slave for a number of cfg_clk cycles, with responses held or with the readies of an idle slave in
+  // a chosen phase, and keep both response readies high from the cycle after the first low sample
+  task automatic axi_reset_held(input bit hold_read, input bit hold_write, input bit ready_phase, input int length);
+    bit    address_done;
+    bit    data_done;
+    bit    read_done;
+    int    steps;
+    int    read_transfers;
+    int    write_transfers;
+    string what;
+    string high;
+    what = $sformatf("%0d-cycle axi_aresetn", length);
+    if (hold_read)
+      what = {what, " with a read response held"};
+    if (hold_write)
+      what = {what, hold_read ? " and" : " with", " a write response held"};
+    if (!hold_read && !hold_write)
+      what = {what, $sformatf(" on an idle slave, awready %b before it", ready_phase)};
+    axi_claim();
+    cfg_step();
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    axi_awaddr = ADDR_STATUS;
+    axi_wdata = 32'h0;
+    axi_wstrb = 4'hf;
+    axi_araddr = ADDR_CONFIG;
+
+    // Present the requests and wait for their responses
+    address_done = !hold_write;
+    data_done = !hold_write;
+    read_done = !hold_read;
+    steps = 0;
+    while (!(address_done && data_done && read_done) && steps < 50) begin
+      bit address_fire;
+      bit data_fire;
+      bit read_fire;
+      axi_awvalid = !address_done;
+      axi_wvalid = !data_done;
+      axi_arvalid = !read_done;
+      address_fire = axi_awready === 1'b1 && axi_awvalid;
+      data_fire = axi_wready === 1'b1 && axi_wvalid;
+      read_fire = axi_arready === 1'b1 && axi_arvalid;
+      cfg_step();
+      address_done |= address_fire;
+      data_done |= data_fire;
+      read_done |= read_fire;
+      steps++;
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    steps = 0;
+    while (!((axi_bvalid === 1'b1 || !hold_write) && (axi_rvalid === 1'b1 || !hold_read)) && steps < 50) begin
+      cfg_step();
+      steps++;
+    end
+    if (steps >= 50)
+      fail($sformatf("%s: the responses did not arrive before the reset", what));
+    repeat (2) cfg_step();
+
+    // Line up the alternating readies of an idle slave
+    steps = 0;
+    while (!hold_read && !hold_write && axi_awready !== ready_phase && steps < 4) begin
+      cfg_step();
+      steps++;
+    end
+
+    // Drive the reset, then raise both response readies after its first low sample
+    axi_aresetn = 1'b0;
+    read_transfers = 0;
+    write_transfers = 0;
+    for (int edge_index = 1; edge_index <= length + 1; edge_index++) begin
+      cfg_step();
+      if (edge_index == length)
+        axi_aresetn = 1'b1;
+      axi_rready = 1'b1;
+      axi_bready = 1'b1;
+      axi_reset_check = 1'b1;
+      high = axi_handshakes_high();
+      if (high != "")
+        fail($sformatf("%s:%s high in cycle %0d after axi_aresetn was first sampled low", what, high, edge_index));
+      else
+        pass_check();
+      read_transfers += axi_rvalid === 1'b1;
+      write_transfers += axi_bvalid === 1'b1;
+    end
+    axi_reset_check = 1'b0;
+
+    // Without a new request no response may follow
+    repeat (8) begin
+      cfg_step();
+      read_transfers += axi_rvalid === 1'b1;
+      write_transfers += axi_bvalid === 1'b1;
+    end
+    expect_equal($sformatf("%s: read transfers after axi_aresetn was sampled low", what), read_transfers, 0);
+    expect_equal($sformatf("%s: write transfers after axi_aresetn was sampled low", what), write_transfers, 0);
+    axi_rready = 1'b0;
+    axi_bready = 1'b0;
+    axi_busy = 1'b0;
+    reg_expect(ADDR_CONFIG, 32'hFFFFFF00, 32'h00010000);
+  endtask
+
   // Present a redirect for a number of cycles
   task automatic hold_redirect(input bit stream, input logic [47:2] target, input int count);
     be_redir_valid = 1'b1;
@@ -940,6 +1059,15 @@
     base = expect_next[0];
     wait_matched(0, base + 30, 5000);
     $display("resets: AXI reset in mid-transaction at cycle %0d", cycle);
+
+    // AXI reset from its first low sample, over held responses and idle readies
+    axi_reset_held(1'b1, 1'b0, 1'b0, 1);
+    axi_reset_held(1'b0, 1'b1, 1'b0, 1);
+    axi_reset_held(1'b1, 1'b1, 1'b0, 4);
+    axi_reset_held(1'b0, 1'b0, 1'b0, 1);
+    axi_reset_held(1'b0, 1'b0, 1'b1, 1);
+    axi_reset_held(1'b0, 1'b0, 1'b0, 3);
+    $display("resets: AXI reset over held responses at cycle %0d", cycle);
 
     // TAP reset by trst_n and by Test-Logic-Reset, each during a shift
     tap_ir_checked(IR_BYPASS);
