@@ -57,7 +57,8 @@ Resets
      - the core, queues, histories, update unit and BIST controller
      - 4 ``clk`` cycles
    * - ``axi_aresetn``
-     - low, synchronous to ``cfg_clk``, registered once
+     - low, synchronous to ``cfg_clk``, acting at the first edge that samples it low and
+       released through one flop
      - the AXI4-Lite slave and the control registers
      - 1 ``cfg_clk`` cycle
    * - ``trst_n``
@@ -86,8 +87,16 @@ first address. Every redirect in that state is a start redirect, and only
 ``be_redir_stream`` and ``be_redir_target`` are used. Because the back end and the block
 synchronize ``rst_n`` separately and can leave reset a cycle apart, the back end must
 present its start redirect in every cycle until it sees ``be_upd_ready`` high.
-Prediction starts in the first cycle after the walk in which no redirect is presented,
-and the first block appears 7 cycles after the last cycle of the start redirect.
+Prediction starts in the first cycle after the walk, and after any MBIST run, in which
+no redirect is presented. The first block appears 8 cycles after the last cycle of the
+start redirect.
+
+A flush drops any start redirect that the block holds, and a flush written near the end
+of a walk can act after ``be_upd_ready`` has risen. After a flush the back end must
+therefore present its start redirect again, from the write response on, in every cycle
+until it sees ``be_upd_ready`` high. The flush has acted by the first ``cfg_clk`` edge
+at which that response can be taken, so the chip must tell the back end when the
+response has been taken.
 
 Queue entries are freed only by an update with ``be_upd_last`` high. A run of blocks
 with no branch gets no training update, so the back end must send a retire-only update
@@ -136,8 +145,9 @@ Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF. Clock uncert
 is 32 ps for setup and 8 ps for hold, and the derates are 5% on cells and wires and 10%
 on the macros. Every output leaves a flop, and every input enters a flop with no logic
 ahead of it, except ``fe_s0_ready`` and ``fe_s1_ready`` (which drive their stream's
-output register enable and queue read pointer in the same cycle) and ``axi_bready`` and
-``axi_rready`` (which clear their response's valid register).
+output register enable and queue read pointer in the same cycle), ``axi_bready`` and
+``axi_rready`` (which clear their response's valid register), and ``axi_aresetn``
+(which resets the AXI4-Lite slave from the first edge that samples it low).
 
 Because the budgets count from the mean arrival, sign-off also holds every register on a
 port path within 5% of the clock period of that mean, which is 53 ps for ``clk`` and 107
@@ -519,3 +529,7 @@ Known limits
 * The TAP's IDCODE has a zero manufacturer field, ``tdo`` is driven low outside the
   shift states rather than left high impedance, and the TAP has no boundary-scan
   register (see ``doc/tap.rst``).
+* ``trst_n`` reaches the TAP controller through a synchronizer, so the TAP still
+  follows ``tms`` on the first two rising edges of ``tck`` after ``trst_n`` falls,
+  where IEEE 1149.1 resets it at once. Assert ``trst_n`` with the TAP in a state that
+  ``tms`` holds, as ``doc/tap.rst`` describes.

@@ -45,8 +45,9 @@ Clocks and resets
    * - ``trst_n``
      - low, asynchronous at the port
      - the TAP controller and its registers. It is synchronized into ``tck``, so it
-       must be held low for at least three ``tck`` cycles. Five ``tck`` cycles with
-       ``tms`` high reset the TAP as well.
+       must be held low for at least three ``tck`` cycles, and the TAP still follows
+       ``tms`` on the first two rising edges of ``tck`` after it falls. Five ``tck``
+       cycles with ``tms`` high reset the TAP as well.
 
 Every flop in the block has a synchronous reset or none. What each reset does on its
 own is described under `Resets`_.
@@ -246,11 +247,15 @@ Control and test (west edge)
        after placement.
 
 Every output leaves a flop. Every input enters a flop with no logic ahead of it,
-except ``fe_s0_ready`` and ``fe_s1_ready``, which drive their stream's output register
-enable and queue read pointer in the same cycle, so that a stream can deliver one
-block in every cycle, and ``axi_bready`` and ``axi_rready``, which clear their
-response's valid register in the same cycle, so that a response stays valid until it
-is taken and is never given twice.
+except these:
+
+* ``fe_s0_ready`` and ``fe_s1_ready`` drive their stream's output register enable and
+  queue read pointer in the same cycle, so that a stream can deliver one block in
+  every cycle.
+* ``axi_bready`` and ``axi_rready`` clear their response's valid register in the same
+  cycle, so that a response stays valid until it is taken and is never given twice.
+* ``axi_aresetn`` resets the AXI4-Lite slave from the first ``cfg_clk`` edge that
+  samples it low, and a flop holds that reset through the next edge.
 
 Blocks, segments and streams
 ----------------------------
@@ -349,9 +354,9 @@ Start after reset or flush
 After a core reset or a flush nothing is predicted until a start redirect gives the
 first address. Every redirect in this state is a start redirect: only
 ``be_redir_stream`` and ``be_redir_target`` are used, and the newest one replaces any
-earlier one. Prediction starts in the first cycle after the table walk in which no
-redirect is presented, on stream ``be_redir_stream`` at ``be_redir_target``, with age 0
-and an all-zero history.
+earlier one. Prediction starts in the first cycle after the table walk, and after any
+MBIST run, in which no redirect is presented, on stream ``be_redir_stream`` at
+``be_redir_target``, with age 0 and an all-zero history.
 
 A redirect is ignored while the synchronized core reset is asserted. The back end and
 the block synchronize ``rst_n`` separately, and the two can leave reset one cycle
@@ -359,13 +364,22 @@ apart, so the back end must present its start redirect in every cycle until it s
 ``be_upd_ready`` high, which marks the end of the reset and the table walk. Holding it
 longer does no harm, because prediction starts only when the redirect is removed.
 
+A flush has acted by the first ``cfg_clk`` edge at which its write response can be
+taken: the queues are empty, ``be_upd_ready`` is low and any start redirect held so far
+is dropped. A flush that acts during a walk starts the walk again. After a flush the
+back end must present its start redirect from the write response on, in every cycle
+until it sees ``be_upd_ready`` high, so the chip must tell the back end when that
+response has been taken.
+
 Update and retirement
 ---------------------
 
-Updates use a valid/ready handshake. ``be_upd_ready`` leaves a flop and is backed by
-a two-entry buffer, so an update presented in the cycle in which ready falls is still
-taken. Updates are applied in the order in which they are taken, and each one sees the
-tables as every earlier update left them.
+Updates use a valid/ready handshake, and an update is taken at each rising edge of
+``clk`` at which ``be_upd_valid`` and ``be_upd_ready`` are both high. ``be_upd_ready``
+leaves a flop, so it is decided a cycle ahead. A two-entry buffer behind the port holds
+the updates taken while the update pipeline stalls, and ready falls before the buffer
+can overflow. Updates are applied in the order in which they are taken, and each one
+sees the tables as every earlier update left them.
 
 An update with ``be_upd_branch`` high trains the tables with the branch at slot
 ``be_upd_slot`` of the named entry, using the prediction data that the entry holds
@@ -532,6 +546,9 @@ and direction ``d``:
    every table above ``p`` has its useful bit set (or ``p`` is T4), no entry is
    allocated and the useful bits of the entries of all tables above ``p`` are cleared.
 
+An update of type 0 whose way hit with another type trains with ``p`` and ``d`` found as
+for a type 0 hit.
+
 All direction writes use the prediction data held in the entry, with the write mask
 limited to the fields that the rule names, so no table is read for an update. Each
 named field is written, even when its new value equals the old one. A counter is
@@ -553,8 +570,9 @@ Control registers
 
 The AXI4-Lite slave has a 12-bit address and 32-bit data, and handles one write and
 one read at a time. The write address and data may arrive in either order or together.
-A write with ``axi_wstrb[0]`` low changes nothing. Unmapped addresses read as zero and
-answer SLVERR; mapped ones answer OKAY.
+A write with ``axi_wstrb[0]`` low changes nothing. Only the addresses in the table are
+mapped, and they answer OKAY. Every other address, 0x001 included, reads as zero and
+answers SLVERR, and a write to it changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -577,13 +595,13 @@ answer SLVERR; mapped ones answer OKAY.
      - write 1
      - 0
      - empty both queues, cancel every lookup and update, and run the table walk, as
-       a core reset does. Reads as 0.
+       a core reset does (see `Start after reset or flush`_). Reads as 0.
    * - 0x004
      - STATUS
      - 0 WALK
      - read
-     - 
-     - the reset or flush walk is running
+     -
+     - a reset or flush walk is running, or waits for a run to end
    * -
      -
      - 1 IDLE
@@ -596,7 +614,8 @@ answer SLVERR; mapped ones answer OKAY.
      - 2 MBIST_BUSY
      - read
      -
-     - MBIST is running
+     - a run has been accepted and has not ended (a run accepted during a walk starts
+       when the walk ends)
    * -
      -
      - 3 MBIST_DONE
@@ -615,6 +634,15 @@ answer SLVERR; mapped ones answer OKAY.
      - read
      -
      - build parameters
+
+A read returns STATUS as it stands at the ``cfg_clk`` edge that follows its address
+handshake, which is the edge at which ``axi_rvalid`` rises. A flush sets WALK and IDLE
+at the ``clk`` edge at which it empties the queues and clears ``be_upd_ready``, and both
+are high through a core reset. ``be_upd_ready`` rises one ``clk`` cycle after WALK and
+MBIST_BUSY are both low, unless updates taken before a run are still waiting. The first
+block after a start is presented 5 ``clk`` cycles after IDLE falls. Fetch valid and
+``be_upd_ready`` fall one ``clk`` cycle after MBIST_BUSY rises, and MBIST_DONE rises in
+the cycle in which MBIST_BUSY falls.
 
 TAP
 ---
@@ -664,13 +692,15 @@ are busy in the same cycle. Each macro has a sticky fail flag, set by any read t
 differs from the expected data. A run clears the fail flags and done, sets busy, and
 ends with busy low and done high. The start and the status cross between ``tck`` and
 ``clk`` through synchronizers. March C- leaves every macro at zero, so prediction can
-start after a run without a walk, but the back end must not present lookups or
-updates while MBIST runs: the macros are not available to the core then, and fetch
-valid and ``be_upd_ready`` are low from the cycle after the run starts until it ends.
-Blocks already in the queues are kept and are presented again when the run ends.
-Macros outside the mask are not accessed and keep their contents. A flush written
-during a run is held until the run ends, and the walk follows it, so STATUS shows
-MBIST_BUSY and then WALK.
+start after a run without a walk, but the back end must not present redirects, other
+than a held start redirect, or updates while MBIST runs. The macros are not available
+to the core then, and fetch valid and ``be_upd_ready`` stay low until the run ends (see
+STATUS under `Control registers`_ for the cycles). Blocks already in the queues are kept
+and are presented again when the run ends. An update taken before a run starts is
+written when the run ends. Macros outside the mask are not accessed and keep their
+contents. A flush written during a run empties the queues at once and runs its walk
+after the run, so STATUS shows WALK with MBIST_BUSY until the run ends, then WALK
+alone.
 
 With ``test_mode`` high the ``cfg_clk`` and ``tck`` logic runs on ``clk``. The block then
 works as in the functional mode at that clock, which is how scan capture sees it.
@@ -694,14 +724,15 @@ Resets
        A redirect in the first cycle after the reset or during the walk is held as the
        start redirect. ``be_upd_ready`` rises when the walk ends.
    * - ``axi_aresetn``
-     - ``axi_aresetn`` is registered once, so from the cycle after it is first sampled
-       low every ``axi_*ready`` and ``axi_*valid`` output is low, a transaction under way
-       is dropped, and CTRL returns to ENABLE high. The core, the queues and a running
-       walk or MBIST are unchanged.
-     - The ready outputs rise after ``axi_aresetn`` has been sampled high twice. A
-       request presented in the first cycle after the reset waits for ready and
-       completes normally. A ready output may be high for one cycle and low for the
-       next while no request is held, which AXI allows.
+     - Every ``axi_*ready`` and ``axi_*valid`` output is low from the cycle that follows
+       the first ``cfg_clk`` edge at which ``axi_aresetn`` is sampled low, a
+       transaction under way is dropped, and CTRL returns to ENABLE high. The core, the
+       queues and a running walk or MBIST are unchanged.
+     - The reset holds through the first edge that samples ``axi_aresetn`` high, and
+       the ready outputs rise at the second. A request presented in the first cycle
+       after the reset waits for ready and completes normally. A ready output may be
+       high for one cycle and low for the next while no request is held, which AXI
+       allows.
    * - TAP reset (``trst_n`` or Test-Logic-Reset)
      - The instruction becomes IDCODE and the TAP's data registers clear. A running
        MBIST goes on. The core records that the TAP has passed Test-Logic-Reset.
@@ -726,11 +757,12 @@ ports. The block can deliver one block on each stream in every cycle.
    * - redirect
      - first block of the new path presented in cycle ``n + 7``
    * - last cycle of a held start redirect
-     - first block presented 7 cycles later
+     - first block presented 8 cycles later
    * - update taken
      - table writes issued in ``n + 5`` (later while a BTB bank is busy, by at most 8
        cycles), entries retired in ``n + 6``. One update is taken per cycle, and an
-       update that writes the BTB adds one idle cycle.
+       update that writes the BTB adds one idle cycle, or two when the update before it
+       wrote the same BTB bank.
 
 These latencies are those of the current design, given so that a testbench can bound
 its waits. Only the handoff bound is a requirement.

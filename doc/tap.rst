@@ -50,6 +50,13 @@ reach Test-Logic-Reset from any state. ``trst_n`` passes a two-flop synchronizer
 three ``tck`` cycles, and keep ``tms`` high for the first three ``tck`` cycles after it
 rises, because the controller ignores ``tms`` on the first two rising edges.
 
+Unlike the standard's asynchronous reset, ``trst_n`` reaches the controller late. At the
+pins the TAP follows ``tms`` on the first two rising edges of ``tck`` after ``trst_n``
+falls (three when it falls close to an edge) and is in Test-Logic-Reset after the next
+one, so an Update-DR entered on the first of these edges still acts. Assert ``trst_n``
+with the TAP in a state that ``tms`` holds: Run-Test/Idle or a pause state with ``tms``
+low, or Test-Logic-Reset with ``tms`` high.
+
 A TAP reset makes IDCODE the current instruction and clears the data registers, the
 stored MBIST_START mask included. A running BIST goes on. The core reset ``rst_n`` does
 not reset the TAP.
@@ -193,14 +200,21 @@ MBIST_STATUS
      - the last run has finished
    * - 1
      - busy
-     - a run is under way
+     - a run has been accepted and has not ended (a run accepted during a walk starts
+       when the walk ends)
    * - 15:2
      - fail
      - bit ``n + 2`` is set when macro ``n`` failed in the last run. All 14 read as zero
        while done is low.
 
-Done and busy cross from ``clk`` to ``tck`` through two-flop synchronizers. The fail
-flags are sampled only when the synchronized done is high, and they are stable then.
+The core sends done and busy to ``tck`` as a two-bit code (idle 00, busy 10, done 11)
+through a two-flop synchronizer. Each change of the code flips one bit, and a core
+reset takes done to idle through 01, which reads as done. A read at the start or end of
+a run therefore returns the status from before or after the change, never a mix of the
+two.
+The TAP copies the fail flags until it sees done and holds them while it does, so a
+read with done set shows the flags of the finished run even after a new run has
+cleared them in the core.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +223,7 @@ flags are sampled only when the synchronized done is high, and they are stable t
      - MBIST_STATUS
    * - after a core reset, or a refused request
      - 0x0000
-   * - run under way
+   * - run accepted and not finished, the rest of a walk included
      - 0x0002
    * - run finished, every macro passed
      - 0x0001
@@ -231,9 +245,11 @@ parallel with March C- (w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0), 
 all-zero and all-one data, each macro over its own depth. Any read that differs from
 the expected data sets the macro's fail flag, which stays set until the next run or core
 reset. While busy is high the macros belong to the BIST, so fetch valid and
-``be_upd_ready`` are low and the back end must not present lookups or updates. Blocks
-already in the queues are kept and are presented again after the run. March C- leaves
-every tested macro at zero, and macros outside the mask are not accessed.
+``be_upd_ready`` are low and the back end must not present redirects, other than a held
+start redirect, or updates. Blocks already in the queues are kept and are presented
+again after the run. March C- leaves every tested macro at zero, and macros outside the
+mask are not accessed. An update taken before a run starts is written when the run
+ends.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +272,9 @@ every tested macro at zero, and macros outside the mask are not accessed.
 Both sequences start together, and the run ends when the longer one has ended, so its
 length is set by the BTB sequence whatever the mask. With one cycle to enter the
 sequence, one to see its end and four to drain the collar, the macro and the compare,
-busy stays high for 2,566 ``clk`` cycles (2.74 us).
+busy stays high for 2,566 ``clk`` cycles (2.74 us) in a run that starts at once. A run
+accepted during a table walk starts when the walk ends, and busy is high for the rest
+of the walk as well.
 
 Starting a run and reading the result
 -------------------------------------
@@ -452,13 +470,14 @@ one entered at the edge. The listing tests all 14 macros (mask 0x3FFF).
 
 A run that passed reads 1 at cycle 179 and 0 at every later one, that is 0x0001.
 
-Capture-DR of the status must come at least 2,570 ``clk`` cycles plus two ``tck``
+Capture-DR of the status must come at least 2,571 ``clk`` cycles plus two ``tck``
 cycles after the Update-DR that requested the run. The two ``tck`` cycles are the TAP's
-delay in acting on Update-DR. The 2,570 ``clk`` cycles are the start synchronizer with
-its edge detection (up to four cycles) and the 2,566 busy cycles. The done synchronizer
-is covered by the same one-edge delay at Capture-DR. At 50 MHz that is 2.78 us or 140
-``tck`` cycles, and the listing allows 143 (cycles 34 to 177). With a slower ``tck``
-fewer cycles are needed. A read that shows busy (0x0002) was too early. Read again.
+delay in acting on Update-DR. The 2,571 ``clk`` cycles are the start synchronizer with
+its edge detection (up to four cycles), the 2,566 busy cycles and one cycle in which the
+status code is registered. The status synchronizer is covered by the same one-edge delay
+at Capture-DR. At 50 MHz that is 2.78 us or 140 ``tck`` cycles, and the listing allows
+143 (cycles 34 to 177). With a slower ``tck`` fewer cycles are needed. A read that shows
+busy (0x0002) was too early. Read again.
 A read of 0x0000 after that time means the request was refused, most often because the
 TAP did not leave Test-Logic-Reset after the core reset.
 
