@@ -20,7 +20,9 @@ empty.
 
 The plan of release 1.1, the same RTL at a smaller outline with spare cells, was
 reviewed in the same way (S1 to S5). Its covering runs are recorded in
-``runs/release_1_1.rst``.
+``runs/release_1_1.rst``. Two faults found in release 1.1 at clock and reset boundaries
+(R18, R19) and the constraint that their layout needed (R20) are recorded in
+``runs/release_1_2.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +210,27 @@ reviewed in the same way (S1 to S5). Its covering runs are recorded in
      - The lock covers the testbench and its vectors only. The own checks' cases change
        with the outline and the spares.
      - ``make ci`` on the release commit
+   * - R18
+     - The AXI4-Lite slave cleared at the second ``cfg_clk`` edge that sampled
+       ``axi_aresetn`` low. A read response held over a one-cycle reset, with
+       ``axi_rready`` high after it, was transferred to a master that had been reset.
+     - breaks function
+     - The slave's reset is high while the port is low as well as in the cycle after.
+     - ``+test=resets``
+   * - R19
+     - MBIST busy and done crossed to ``tck`` as two independent bits, so a status read
+       at the end or start of a run could load 0x0000 or 0x0003. The fail flags were read
+       raw, so a read at the start of a run after a failing one could show done with no
+       flag set.
+     - breaks function
+     - The status crosses as a code that changes one bit at a time, and the TAP holds
+       the fail flags while it sees done.
+     - ``make status-crossing-cases``, ``+test=tap``, ``make tap-sequence``
+   * - R20
+     - With the new TAP flops a scan chain steps between the ``cfg_clk`` and ``tck``
+       trees. The constraints related the two clocks in no way, so the flow timed the
+       hop at no common period and could not close it.
+     - blocks sign-off
+     - ``cfg_clk`` and ``tck`` get the one-period bound and no hold check that ``clk``
+       and ``tck`` have.
+     - the layout run of release 1.2, sign-off ``timing``
