@@ -17,21 +17,15 @@ create_clock -name tck -period $tck_period [get_ports tck]
 set_clock_uncertainty -setup 32 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# tck and clk have no phase relation. Each crossing either enters a two-flop
-# synchronizer or is held stable until a synchronized toggle has passed, so its
-# wire and logic only need a bound: one core period, and no hold check.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-
-# Same bound for the clk to tck direction
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
-
-# cfg_clk and tck have no phase relation either. No logic passes between them,
-# but a scan chain can step from one tree to the other through a lockup latch,
-# and scan_en held low does not remove that hop from timing. Bound it the same
-# way.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks cfg_clk] -to [get_clocks tck]
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks cfg_clk]
+# tck has no phase relation to clk or cfg_clk. Each crossing with clk either
+# enters a two-flop synchronizer or is held stable until a synchronized toggle
+# has passed, and no logic passes between tck and cfg_clk. A scan chain that
+# steps between the tck tree and another passes a lockup latch, and scan_en
+# held low does not remove that hop from timing. Wire and logic only need a
+# bound: one core period, and no hold check. Each direction is one exception,
+# because a hop between tck and cfg_clk may or may not exist in a given chain
+# order.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks {clk cfg_clk}]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk cfg_clk}]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks {clk cfg_clk}] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks {clk cfg_clk}] -to [get_clocks tck]
