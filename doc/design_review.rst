@@ -227,10 +227,14 @@ reviewed in the same way (S1 to S5). Its covering runs are recorded in
        the fail flags while it sees done.
      - ``make status-crossing-cases``, ``+test=tap``, ``make tap-sequence``
    * - R20
-     - With the new TAP flops a scan chain steps between the ``cfg_clk`` and ``tck``
-       trees. The constraints related the two clocks in no way, so the flow timed the
-       hop at no common period and could not close it.
+     - With the new TAP flops the scan order changed. A chain steps between the
+       ``cfg_clk`` and ``tck`` trees, which the constraints related in no way, so the
+       flow timed the hop at no common period and could not close it. Three chains end
+       on TAP flops, so their ``scan_out`` ports, timed against ``clk``, are driven from
+       ``tck`` in the functional modes.
      - blocks sign-off
      - ``cfg_clk`` and ``tck`` get the one-period bound and no hold check that ``clk``
-       and ``tck`` have.
-     - the layout run of release 1.2, sign-off ``timing``
+       and ``tck`` have. The ``scan_out`` crossing is listed as ``other`` in
+       ``signoff/bpu.toml``, since nothing reads ``scan_out`` outside the shift mode.
+     - the layout run of release 1.2, sign-off ``timing``, ``exceptions`` and
+       ``crossings``

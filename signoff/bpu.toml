@@ -78,6 +78,13 @@ from = ["u_tap.tap_mask"]
 to = ["u_mbist.start_mask"]
 reason = "the macro mask is held in the TAP and loaded on clk only at the synchronized start toggle"
 
+[[crossing]]
+scheme = "other"
+from = ["u_tap.dr_shift", "u_tap.state"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "chains that end on a TAP flop drive their scan_out port from tck; scan_out carries data only in the shift mode, where the TAP runs on clk, and nothing reads it in the functional and BIST modes"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
