@@ -115,3 +115,88 @@ Commit 9f82c5c gives the two clocks the bound and the missing hold check that ``
 database with the new constraints, the worst setup read -3.0 ps (``u_update`` to
 ``u_ftq1``, ahead of the global route's repair), and no path between ``cfg_clk`` and
 ``tck`` was among the worst of any group.
+
+The layout run
+--------------
+
+One ``make signoff`` in a fresh folder, started at 23:58 UTC from commit 9f82c5c (the RTL
+of a308095), at 8 threads and 14 for the global and detailed routes. It was stopped
+after the final report of the routed database, and the ECO was then started with
+``make eco`` from commit c319534. Between the two, commit 6c095dc rewrote the four
+``tck`` exceptions as two pairs (``tck`` to ``{clk cfg_clk}`` and back), because the
+separate ``tck`` to ``cfg_clk`` pair matched no path on the placed database and
+sign-off's early ``exceptions`` check failed on it. The two forms bound and relax the same
+paths. The build's constraints stamp was set to the new file's checksum by hand, so
+that ``make eco`` did not redo synthesis and every stage after it, and the stages
+before the ECO ran with the constraints of 9f82c5c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - What it did
+   * - synthesis (``1_*``)
+     - 2 min 33 s
+     - 60,455 cells (release 1.1: 60,843)
+   * - floorplan (``2_*``)
+     - 2 min 8 s
+     - core 344.52 x 84.51 um, as release 1.1
+   * - placement (``3_*``)
+     - 15 min 7 s
+     - 32 spare clusters, 12 chains of 985 to 987 flops, longest hop 26.6 um
+   * - clock tree and its repairs (``4_1`` to ``4_3``)
+     - 11 min 50 s
+     - setup +30.0 ps and hold +10.0 ps at the flow's margins after ``4_3``
+   * - global route and repair (``5_1``)
+     - 8 min 29 s
+     - no overflow, 25.41% of all tracks (M2 42.78%), 647,495 um; 236 hold buffers
+   * - detailed route (``5_2``, 14 threads)
+     - 2 h 30 min 3 s
+     - 25,672, 3,741, 2,485, 58, 10, 10 and 0 violations (iterations of 31, 39 and
+       32 min, then 22 min, 8 min, 12 s and 12 min); peak 30.0 GB
+   * - fill, final report, GDS (``5_3`` to ``6_*``)
+     - about 7 min
+     - 63,587 cells, 52.43% utilization (cells 9,507 um2 with the spares, taps 140,
+       macros 5,618), 2,852 hold buffers (2.99% of cell area), SLVT 10.60% of cells
+       (``scripts/check_cells.py`` on ``6_final.odb``)
+
+The detailed route took 2 h 30 min against 4 h 14 min for release 1.1 at 12 threads,
+with nearly the same violation counts after each iteration (release 1.1: 25,731, 3,611,
+2,511, 62). Two more threads do not account for the difference, which was not traced.
+
+The ECO's threshold-voltage step swapped three clock buffers to SLVT for the
+port-register window (``clkbuf_5_17_0_clk_regs``, ``clkbuf_leaf_302_clk_regs`` and
+``clkbuf_leaf_303_clk_regs``) and read setup +2.49 ps and hold +2.47 ps after them in
+the flow's own timing. The clock step then found five leaves over 60 ps at the slow
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf
+     - Slew at the slow corner
+     - Cause read from the database
+   * - ``clknet_leaf_47_clk``
+     - 111.4 ps
+     - its buffer at (290, 36) drives ``delaybuf_3_clk`` beside it and the clock gate
+       ``u_ftq0/g_entry[7].u_icg/u_cell_split_4`` at (181, 49), 110 um away
+   * - ``clknet_leaf_48_clk``
+     - 83.3 ps
+     - its buffer at (94, 43) drives the ``tck`` mux at (8, 36) and the clock gate of
+       ``u_ftq0/g_entry[5]`` split 4 at (178, 49)
+   * - ``clknet_leaf_35_clk``
+     - 70.1 ps
+     - its buffer at (214, 48) drives ``delaybuf_0_clk`` and the clock gate of
+       ``u_ftq1/g_entry[2]`` split 6 at (308, 44)
+   * - ``clknet_2_1_0_u_ftq0/g_entry[11].gated_clk_split_4``
+     - 61.9 ps
+     - the leaf that also needed the step in release 1.1
+   * - ``clknet_leaf_21_clk``
+     - 60.1 ps
+     -
+
+Three of them are leaves on which the tree builder hung one clock gate far from the
+buffer, beside a balance buffer or the ``tck`` mux. In release 1.1 the step found three
+leaves, each with registers 28 to 40 um from the buffer, the worst at 61.9 ps at the
+typical corner.

@@ -13,6 +13,15 @@ along the north edge, the lookup pipelines (orange), the history (green), the ar
 (purple) at mid-length, the test and control units (pink) at the west edge, the 32 spare-cell clusters (black), and
 fill (grey).
 
+**The RTL at the head of `main` is not yet signed off.** Commit a308095 mends two faults of release 1.1 at clock
+and reset boundaries (`runs/release_1_2.rst`, review rows R18 to R20): the AXI4-Lite slave now clears from the first
+`cfg_clk` edge that samples `axi_aresetn` low, and the MBIST status crosses to `tck` as a code that changes one bit
+at a time, with the fail flags held at the TAP while it sees done. The testbench and `make status-crossing-cases`
+fail on release 1.1's RTL and pass on the new one. The new RTL has been laid out once from synthesis through the
+detailed route (0 violations) and the timing ECO's threshold-voltage step, and its clock ECO step was running when
+this record was written; sign-off has not been run on it. Until it is, **release 1.1 is the signed-off release**,
+and every figure in the table below is release 1.1's.
+
 **Release 1.1 is commit 2daaf5e** (tag `v1.1`): the RTL of release 1.0 (commit dafc9b4, frozen) at the outline that
 the present die limit gives (core 344.52 x 84.51 um, die 346.68 x 86.67 um, 30,046.8 um2), with 32 clusters of spare
 cells for a later metal-only fix (`doc/integration.rst`). `signoff run signoff/bpu.toml --release` from that commit
@@ -32,7 +41,7 @@ taking 4 h 19 min, and with its four-state scan shift check stopped at its 900 s
 there against 664 s in the record), so that own check counted as not run. The check now allows 3,600 s (861 s
 measured on release 1.1's netlist).
 
-The RTL is frozen at commit dafc9b4: every result below was built from it, and no pass called for an RTL change.
+Releases 1.0 and 1.1 have the RTL of commit dafc9b4, and every figure below was built from it.
 
 ## Targets
 
@@ -96,6 +105,10 @@ Closed with release 1.1: the outline that the die limit gives (52.59% utilizatio
 (`runs/scan_final.rst`) and the own checks.
 
 Open:
+- The new RTL (commit a308095 and the constraints of 6c095dc) has no sign-off run and no release. Its layout run
+  (`runs/release_1_2.rst`) routed with 0 violations at 52.43% utilization; its clock ECO step found five clock
+  leaves over 60 ps at the slow corner (worst 111.4 ps, a leaf with a 110 um run to one clock gate), and whether
+  routing them on M4 to M7 is enough was not known when this was written.
 - Hold at FF is +1.4 ps (release 1.0: +4.3 ps), on `u_t3_bank0`'s write data into its macro: the macro is clocked
   50.2 ps after its write-data register at the fast corner, against the macro's typical-only 50 ps hold time
   (`runs/release_1_1.rst`). A delay cell there needs a placement ECO and a detailed route; it was not made.
@@ -123,7 +136,7 @@ Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `bc`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 15 minutes): model tests, vector check, the own checks' bad cases, the reset X check, then the sign-off function checks (lock, design, bench, coverage, mutants) beside the flow through global placement with the spare cells, `signoff --early` on the placed database, the floorplan and scan check, the cell mix check and the spare cell check |
+| `make ci` | the test command (about 20 minutes): model tests, vector check, the own checks' bad cases, the reset X check, the MBIST status crossing simulation with its bad cases, then the sign-off function checks (lock, design, bench, coverage, mutants) beside the flow through global placement with the spare cells, `signoff --early` on the placed database, the floorplan and scan check, the cell mix check and the spare cell check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make vectors` | regenerates `tests/cases/*.vec` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to GDS; a stage is redone when the content of its inputs changes (`make grt` stops after global route, for trials) |
@@ -137,6 +150,7 @@ Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `bc`.
 | `make hold-classes`, `make clock-report` | hold cells of a database by the paths they delay, and clock latency and skew per tree at the slow and fast corners |
 | `make scan-chains-final` | the chain order traced from the final database (the hand-off file); `scan-chains-final-cases` shows it failing on broken chains |
 | `make mbist-gate` | March C- on all 14 macros through the TAP on the final netlist, clean and with two planted stuck bits (`mbist-gate-cases` for its bad cases) |
+| `make status-crossing` | reads MBIST_STATUS through the TAP pins at 50 ps steps over a `tck` period around each status change, with the code bits skewed (`status-crossing-cases` for its bad cases, in CI) |
 | `make tap-sequence` | drives the TCK listing of `doc/tap.rst` into the RTL and checks every TDO bit (`tap-sequence-cases` for its bad cases, in CI) |
 | `make views-commit` | copies the text views into `views/`, which sign-off compares with `build/views/` |
 | `make layout-png` | redraws `runs/layout_final.png` from the final database |
