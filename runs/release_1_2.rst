@@ -200,3 +200,50 @@ Three of them are leaves on which the tree builder hung one clock gate far from 
 buffer, beside a balance buffer or the ``tck`` mux. In release 1.1 the step found three
 leaves, each with registers 28 to 40 um from the buffer, the worst at 61.9 ps at the
 typical corner.
+
+Routed again on M4 to M7, the five leaves left the worst clock pin slew at 75.3 ps at
+the slow corner, and four leaves still over 60 ps (``clknet_leaf_47_clk``,
+``clknet_leaf_48_clk``, ``clknet_leaf_35_clk`` and the ``u_ftq0`` leaf), so the step's
+check stopped ``make eco`` as it should, with no router violation, no open net, and setup
++4.05 ps and hold +1.95 ps in the flow's own timing. The 60 ps threshold of the step is
+set at the slow corner to keep about 5 ps at the typical one.
+
+``signoff run signoff/bpu.toml -j 10 --only clocks -D variant=eco -D stage=5_6_eco_clock``
+on that database (10 min 12 s) read::
+
+   PASS slew/func/TT 55.407 ps (at most 60), u_ftq0/entry_history[48]$_DFF_P_/CLK; 0 of 11874 pins over
+   FAIL port_skew/func/SS/clk: 0.054503 ns (at most 0.053335), u_history/redirect_target[14]$_DFF_P_/CLK
+        at 0.4494, mean 0.3949; 30 of 262 port registers over
+   FAIL port_skew/func/TT/clk: 0.056513 ns ... 30 of 262 port registers over
+   FAIL port_skew/func/FF/clk: 0.05911 ns ... 30 of 262 port registers over
+
+and the same in the mbist mode: 21 of 27 items passed. The clock slew passes sign-off's
+limit at the typical corner on this database, but the ``clk`` port-register window does
+not. The threshold-voltage step had swapped three buffers above
+``u_history/redirect_target`` and estimated the worst register at 43.4 ps from a mean
+arrival of 434.8 ps at the slow corner, where sign-off reads 54.5 ps from a mean of
+394.9 ps. The step's estimate of the mean differs from sign-off's by 40 ps, which was not
+traced. The ``cfg_clk`` window (8.4 ps of 106.7) and the balance of ``cfg_clk`` to ``clk``
+(417.3 against 394.9 ps mean at the slow corner) pass.
+
+Sign-off of the whole database was not run: its layout has no accepted ECO result.
+Before it, ``signoff run --only structure,crossings`` and ``--only equiv,rtl`` on the
+global-route database passed (``crossings`` 13 of 13 items, 37 crossings, after the
+``scan_out`` entry of c319534), as did ``--early`` on the placed database with the
+constraints of 6c095dc.
+
+What is left
+------------
+
+* The clock tree of this layout hangs single clock gates of ``u_ftq0`` and ``u_ftq1`` on
+  leaves whose buffer stands beside a balance buffer 90 to 170 um away. Routing them
+  higher is not enough. Either the tree must not build such leaves (the clustering or
+  balance settings of the tree step), or a buffer beside each far clock gate must be
+  added by a placement ECO, which moves that gate's registers by about one buffer delay
+  and needs the hold margin of their paths read first.
+* The ``clk`` port-register window misses by 1.2 to 5.8 ps on 30 of 262 registers, and
+  the ECO's own estimate of that window does not agree with sign-off's.
+* With both closed, the ECO, views, ``signoff run --record``, the release run, the
+  gate-level MBIST and scan simulations of the new netlist, and a clean rebuild from
+  the release commit are still to be run. The present build's stages before the ECO ran
+  with the constraints of 9f82c5c (above).

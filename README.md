@@ -18,9 +18,11 @@ and reset boundaries (`runs/release_1_2.rst`, review rows R18 to R20): the AXI4-
 `cfg_clk` edge that samples `axi_aresetn` low, and the MBIST status crosses to `tck` as a code that changes one bit
 at a time, with the fail flags held at the TAP while it sees done. The testbench and `make status-crossing-cases`
 fail on release 1.1's RTL and pass on the new one. The new RTL has been laid out once from synthesis through the
-detailed route (0 violations) and the timing ECO's threshold-voltage step, and its clock ECO step was running when
-this record was written; sign-off has not been run on it. Until it is, **release 1.1 is the signed-off release**,
-and every figure in the table below is release 1.1's.
+detailed route (0 violations) and the timing ECO, whose clock step stopped on four clock leaves still over its
+60 ps threshold at the slow corner, so the layout is not closed and sign-off has not been run on it. Until it is,
+**release 1.1 is the signed-off release**, and every figure in the table below is release 1.1's. The ECO scripts
+(`flow/eco_vt.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`, `flow/eco_clock.tcl`) all stay in the build, since each
+acts only where its own search finds work and the new layout needed the first and the last.
 
 **Release 1.1 is commit 2daaf5e** (tag `v1.1`): the RTL of release 1.0 (commit dafc9b4, frozen) at the outline that
 the present die limit gives (core 344.52 x 84.51 um, die 346.68 x 86.67 um, 30,046.8 um2), with 32 clusters of spare
@@ -106,9 +108,13 @@ Closed with release 1.1: the outline that the die limit gives (52.59% utilizatio
 
 Open:
 - The new RTL (commit a308095 and the constraints of 6c095dc) has no sign-off run and no release. Its layout run
-  (`runs/release_1_2.rst`) routed with 0 violations at 52.43% utilization; its clock ECO step found five clock
-  leaves over 60 ps at the slow corner (worst 111.4 ps, a leaf with a 110 um run to one clock gate), and whether
-  routing them on M4 to M7 is enough was not known when this was written.
+  (`runs/release_1_2.rst`) routed with 0 violations at 52.43% utilization. Its clock tree hangs single clock gates
+  of the queues on leaves 90 to 170 um long (111.4 ps at the slow corner on the worst). Routed on M4 to M7 they
+  still read up to 75.3 ps there, so the ECO's clock step stopped. On that database sign-off's `clocks` check
+  passes the clock slew (55.4 ps at the typical corner) but not the `clk` port-register window (54.5 to 59.1 ps
+  against 53.3 ps, 30 of 262 registers), which the ECO's own estimate put inside it. The tree step or a buffer
+  ECO beside the far clock gates, and the ECO's window estimate, are the next work; then sign-off, the record,
+  the release run, the gate-level MBIST and scan simulations of the new netlist, and a clean rebuild.
 - Hold at FF is +1.4 ps (release 1.0: +4.3 ps), on `u_t3_bank0`'s write data into its macro: the macro is clocked
   50.2 ps after its write-data register at the fast corner, against the macro's typical-only 50 ps hold time
   (`runs/release_1_1.rst`). A delay cell there needs a placement ECO and a detailed route; it was not made.
