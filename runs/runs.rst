@@ -18,6 +18,15 @@ macros. Figures at placement use ideal clocks and wires estimated from placement
      - DRC
      - Area (um2)
      - Record
+   * - RTL of a308095, scripts of 9f82c5c, ECO of c319534 (not closed: the clock ECO step stopped on four leaves over 60 ps at the slow corner)
+     - routed and ECO up to its clock step (the flow's own timing, slow and fast corners)
+     - +4.05
+     - 0
+     - 1.95
+     - 0
+     - 0
+     - 9,507 (140 of taps beside)
+     - ``release_1_2.rst``
    * - RTL of dafc9b4, scripts of 08679f9, ECO of 6ca2321 (release 1.1, commit 2daaf5e)
      - routed and ECO (sign-off, slow, typical and fast corners)
      - 0 (a borrowing lockup latch); +9.0 at an SRAM pin and +16.7 at a register in the flow's own timing
