@@ -1,9 +1,10 @@
 Release 1.2
 ===========
 
-Release 1.2 mends two faults of release 1.1 at clock and reset boundaries and lays the
-block out again from synthesis. Its RTL is that of commit a308095, its constraints and
-scripts those of commit 9f82c5c. Every figure below names the run that gave it.
+Release 1.2 is to mend two faults of release 1.1 at clock and reset boundaries and lay
+the block out again from synthesis. Its RTL is that of commit a308095. The first layout
+of it is not closed (`What is left`_), no sign-off run has read it, and release 1.2 has
+not been made. Every figure below names the run that gave it.
 
 AXI reset one edge late
 -----------------------
