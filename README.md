@@ -142,7 +142,7 @@ Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `bc`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 20 minutes): model tests, vector check, the own checks' bad cases, the reset X check, the MBIST status crossing simulation with its bad cases, then the sign-off function checks (lock, design, bench, coverage, mutants) beside the flow through global placement with the spare cells, `signoff --early` on the placed database, the floorplan and scan check, the cell mix check and the spare cell check |
+| `make ci` | the test command (about 20 to 30 minutes): model tests, vector check, the own checks' bad cases, the reset X check, the MBIST status crossing simulation with its bad cases, then the sign-off function checks (lock, design, bench, coverage, mutants) beside the flow through global placement with the spare cells, `signoff --early` on the placed database, the floorplan and scan check, the cell mix check and the spare cell check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make vectors` | regenerates `tests/cases/*.vec` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to GDS; a stage is redone when the content of its inputs changes (`make grt` stops after global route, for trials) |
