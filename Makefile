@@ -98,35 +98,41 @@ finish: route
 	$(call redo_on_change,finish,flow/final_rc.tcl,$(RESULTS)/6_*)
 	$(ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_rc.tcl GDS_ALLOW_EMPTY='fake.*' finish
 
-# Timing ECO on the routed database, as a flow variant of its own: the timing
-# sessions (threshold-voltage swaps, or new and resized cells) write
-# 5_5_eco_timing.odb, the clock leaf route on it (three sessions) writes
-# 5_6_eco_clock.odb, which becomes 6_1_fill.odb, and the flow then writes that
-# variant's final report and GDS
+# ECO on the routed database, as a flow variant of its own. First the clock
+# nets (flow/eco_clock.tcl, three sessions): buffers beside the far loads of
+# slow clock nets and of the net that makes a port register late, and leaves
+# routed again on M4 to M7, written as 5_2_eco_clock.odb with its extraction.
+# Then the timing sessions on it (threshold-voltage swaps, and only where
+# misses remain, new and resized cells) write 6_1_fill.odb; the check session
+# extracts that and stops on a slow clock pin, a setup or hold miss or a port
+# register outside its window. The flow then writes the variant's final
+# report and GDS.
 eco: finish
-	$(call redo_on_change,eco,flow/eco_vt.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_clock.tcl,$(ECO_RESULTS)/*)
-	@if [ ! $(ECO_RESULTS)/6_1_fill.odb -nt $(RESULTS)/6_final.odb ]; then \
-		mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/eco_route_stopped $(ECO_RESULTS)/5_3_eco_vt.odb $(ECO_RESULTS)/5_5_eco_timing.odb $(ECO_RESULTS)/6_1_fill.odb && \
-		$(ORFS) FLOW_VARIANT=eco BPU_ECO_ODB=$(CURDIR)/$(RESULTS)/6_final.odb \
-			BPU_ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+	$(call redo_on_change,eco,flow/eco_vt.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_window.tcl,$(ECO_RESULTS)/*)
+	@if [ ! $(ECO_RESULTS)/eco_checked -nt $(RESULTS)/6_final.odb ]; then \
+		mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/eco_checked $(ECO_RESULTS)/eco_route_stopped \
+			$(ECO_RESULTS)/5_2_eco_clock.odb $(ECO_RESULTS)/5_3_eco_vt.odb $(ECO_RESULTS)/6_1_fill.odb && \
+		for step in find route extract; do \
+			$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) BPU_ECO_ODB=$(CURDIR)/$(RESULTS)/6_final.odb \
+				BPU_ECO_CLOCK_STEP=$$step \
+				run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock_$$step || exit 1; \
+		done; \
+		$(ORFS) FLOW_VARIANT=eco BPU_ECO_ODB=$(CURDIR)/$(ECO_RESULTS)/5_2_eco_clock.odb \
+			BPU_ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_2_eco_clock.spef \
 			run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_3_eco_vt || exit 1; \
 		if [ ! -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
 			{ $(ORFS) FLOW_VARIANT=eco BPU_ECO_ODB=$(CURDIR)/$(ECO_RESULTS)/5_3_eco_vt.odb \
-				BPU_ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+				BPU_ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_2_eco_clock.spef \
 				run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 			|| { test -f $(ECO_RESULTS)/eco_route_stopped && \
 				$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) \
 					run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route; }; } || exit 1; \
 		fi; \
-		mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_5_eco_timing.odb && \
-		for step in find route check; do \
-			$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) BPU_ECO_ODB=$(CURDIR)/$(ECO_RESULTS)/5_5_eco_timing.odb \
-				BPU_ECO_CLOCK_STEP=$$step \
-				run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_6_eco_clock_$$step || exit 1; \
-		done; \
-		cp $(ECO_RESULTS)/5_6_eco_clock.odb $(ECO_RESULTS)/6_1_fill.odb; \
+		$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) BPU_ECO_ODB=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb \
+			BPU_ECO_CLOCK_STEP=check \
+			run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_6_eco_check || exit 1; \
 	fi
-	@if [ ! $(ECO_RESULTS)/6_final.gds -nt $(ECO_RESULTS)/6_1_fill.odb ]; then \
+	@if [ ! $(ECO_RESULTS)/6_final.gds -nt $(ECO_RESULTS)/eco_checked ]; then \
 		$(ORFS) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_rc.tcl GDS_ALLOW_EMPTY='fake.*' \
 			do-6_report do-gds || exit 1; \
 	fi

@@ -54,63 +54,13 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-if {[eco_misses] > 0 && [sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_buffer_removal -verbose
-  eco_report "after threshold-voltage swaps"
-}
 # Registers on port paths must see clk within 5% of the period of the mean
-# arrival at all of them (sign-off's clocks check). Late ones are brought in by
-# swapping the clock buffers that drive them to SLVT, leaf first, then the
-# buffer above where every port register below it is late too.
-proc port_registers {} {
-  set skip {clk cfg_clk tck tms tdi rst_n trst_n scan_en test_mode scan_in*}
-  set inputs {}
-  foreach port [all_inputs] {
-    set name [get_full_name $port]
-    set listed 0
-    foreach pattern $skip {
-      if {[string match $pattern $name]} { set listed 1 }
-    }
-    if {!$listed} { lappend inputs $port }
-  }
-  set clock_pins {}
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs timing] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq ""} { continue }
-    set clk [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
-    if {$clk ne ""} { dict set clock_pins [get_full_name $clk] $clk }
-  }
-  foreach pin [get_fanin -to [get_ports -filter "direction == output" {fe_* be_* axi_*}] -startpoints_only -flat -trace_arcs timing] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq ""} { continue }
-    set clk [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
-    if {$clk ne ""} { dict set clock_pins [get_full_name $clk] $clk }
-  }
-  # Only the registers of clk
-  set result {}
-  dict for {name pin} $clock_pins {
-    set clocks [get_property $pin clocks]
-    if {[lsearch -exact [get_full_name $clocks] clk] >= 0} { lappend result $pin }
-  }
-  return $result
-}
-proc port_skew {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    dict set arrivals $pin $arrival
-    set sum [expr {$sum + $arrival}]
-  }
-  set mean [expr {$sum / [llength $pins]}]
-  set worst 0.0
-  set late {}
-  dict for {pin arrival} $arrivals {
-    set deviation [expr {abs($arrival - $mean)}]
-    if {$deviation > $worst} { set worst $deviation }
-    lappend late [list $pin [expr {$arrival - $mean}]]
-  }
-  return [list $mean $worst [lsort -real -decreasing -index 1 $late]]
-}
+# arrival at every register of clk (flow/clock_window.tcl). Late ones are
+# brought in by swapping the clock buffers that drive them to SLVT, leaf
+# first, then the buffer above where every port register below it is late
+# too. A clock net whose wire makes them late is mended before this step
+# (flow/eco_clock.tcl), so this is for the last few picoseconds.
+source $::env(BPU_ROOT)/flow/clock_window.tcl
 proc clock_driver {pin} {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} { return "" }
@@ -118,23 +68,26 @@ proc clock_driver {pin} {
   if {$driver eq ""} { return "" }
   return [get_cells -of_objects $driver]
 }
-set port_pins [port_registers]
-set window [expr {0.05 * 1066.7}]
-set target [expr {$window - 15.0}]
-lassign [port_skew $port_pins] mean worst late
-puts [format "eco: %d port registers of clk, mean arrival %.1f ps, worst %.1f ps from it (window %.1f ps)" \
-  [llength $port_pins] $mean $worst $window]
+set port_names [bpu_port_registers]
+set target [expr {$::bpu_window_ps - 8.0}]
+puts [bpu_window_line "eco" $port_names]
+lassign [bpu_port_window $port_names] rows means
 set swapped {}
-for {set pass 0} {$pass < 10 && $worst > $target} {incr pass} {
+for {set pass 0} {$pass < 10 && abs([lindex $rows 0 1]) > $target} {incr pass} {
+  lassign [lindex $rows 0] name deviation corner
+  if {$deviation < 0} {
+    puts "eco: $name is early, which a faster clock buffer cannot mend"
+    break
+  }
   # The latest register's clock buffers, from its leaf up
-  set pin [lindex $late 0 0]
+  set pin [get_pins $name]
   set cell [clock_driver $pin]
   set done 0
   while {$cell ne "" && !$done} {
     set master [get_property $cell ref_name]
     if {![regexp {^(BUF|CKINV|INV)\S*_ASAP7_75t_(L|R)$} $master]} { break }
     set fast [regsub {_(L|R)$} $master _SL]
-    puts "eco: [get_full_name $cell] $master to $fast, for [get_full_name $pin]"
+    puts "eco: [get_full_name $cell] $master to $fast, for $name"
     replace_cell $cell [lindex [get_lib_cells */$fast] 0]
     lappend swapped [get_full_name $cell]
     set done 1
@@ -152,12 +105,19 @@ for {set pass 0} {$pass < 10 && $worst > $target} {incr pass} {
     replace_cell $parent [lindex [get_lib_cells */$fast] 0]
     lappend swapped [get_full_name $parent]
   }
-  lassign [port_skew $port_pins] mean worst late
-  puts [format "eco: mean arrival %.1f ps, worst %.1f ps from it" $mean $worst]
+  puts [bpu_window_line "eco" $port_names]
+  lassign [bpu_port_window $port_names] rows means
 }
 puts "eco: [llength $swapped] clock buffers swapped for the port window"
 if {[llength $swapped] > 0} {
   eco_report "after the clock buffer swaps"
+}
+
+# Then setup, by threshold-voltage swaps on the paths that miss it (with the
+# clock buffers swapped first, since they move the capture edges)
+if {[eco_misses] > 0 && [sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_buffer_removal -verbose
+  eco_report "after threshold-voltage swaps"
 }
 
 # Signal nets with two or more pins and no wire
