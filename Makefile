@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Flow: synthesis, floorplan, global placement
 # ==============================================================================
 
-.PHONY: synth floorplan place cts grt route finish eco early check-floorplan check-floorplan-cases bumps bumps-check timing-modes
+.PHONY: synth floorplan place cts grt route finish eco-clock eco early check-floorplan check-floorplan-cases bumps bumps-check timing-modes
 
 # Redo a stage when the content of its inputs changes: the recipe removes the
 # stage's results, and the flow's own timestamps redo everything after it.
@@ -98,25 +98,31 @@ finish: route
 	$(call redo_on_change,finish,flow/final_rc.tcl,$(RESULTS)/6_*)
 	$(ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_rc.tcl GDS_ALLOW_EMPTY='fake.*' finish
 
-# ECO on the routed database, as a flow variant of its own. First the clock
-# nets (flow/eco_clock.tcl, three sessions): buffers beside the far loads of
-# slow clock nets and of the net that makes a port register late, and leaves
-# routed again on M4 to M7, written as 5_2_eco_clock.odb with its extraction.
-# Then the timing sessions on it (threshold-voltage swaps, and only where
-# misses remain, new and resized cells) write 6_1_fill.odb; the check session
-# extracts that and stops on a slow clock pin, a setup or hold miss or a port
-# register outside its window. The flow then writes the variant's final
-# report and GDS.
-eco: finish
-	$(call redo_on_change,eco,flow/eco_vt.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_window.tcl,$(ECO_RESULTS)/*)
-	@if [ ! $(ECO_RESULTS)/eco_checked -nt $(RESULTS)/6_final.odb ]; then \
-		mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/eco_checked $(ECO_RESULTS)/eco_route_stopped \
-			$(ECO_RESULTS)/5_2_eco_clock.odb $(ECO_RESULTS)/5_3_eco_vt.odb $(ECO_RESULTS)/6_1_fill.odb && \
+# ECO on the routed database, as a flow variant of its own, in two stages.
+# eco-clock mends the clock nets (flow/eco_clock.tcl, three sessions): a
+# buffer beside the far loads of each slow clock leaf and of the net that
+# makes a port register late, and leaves routed again on M4 to M7, written as
+# 5_2_eco_clock.odb with its extraction. eco then runs the timing sessions on
+# it (threshold-voltage swaps, and only where misses remain, new and resized
+# cells), which write 6_1_fill.odb; the check session extracts that and stops
+# on a slow clock pin, a setup or hold miss or a port register outside its
+# window; the flow then writes the variant's final report and GDS.
+eco-clock: finish
+	$(call redo_on_change,eco_clock,flow/eco_clock.tcl flow/clock_window.tcl,$(ECO_RESULTS)/*)
+	@if [ ! $(ECO_RESULTS)/5_2_eco_clock.spef -nt $(RESULTS)/6_final.odb ]; then \
+		mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/5_2_eco_clock* && \
 		for step in find route extract; do \
 			$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) BPU_ECO_ODB=$(CURDIR)/$(RESULTS)/6_final.odb \
 				BPU_ECO_CLOCK_STEP=$$step \
 				run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock_$$step || exit 1; \
 		done; \
+	fi
+
+eco: eco-clock
+	$(call redo_on_change,eco,flow/eco_vt.tcl flow/eco.tcl flow/eco_route.tcl,$(ECO_RESULTS)/5_[3-6]_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_*)
+	@if [ ! $(ECO_RESULTS)/eco_checked -nt $(ECO_RESULTS)/5_2_eco_clock.spef ]; then \
+		rm -f $(ECO_RESULTS)/eco_checked $(ECO_RESULTS)/eco_route_stopped \
+			$(ECO_RESULTS)/5_3_eco_vt.odb $(ECO_RESULTS)/6_1_fill.odb && \
 		$(ORFS) FLOW_VARIANT=eco BPU_ECO_ODB=$(CURDIR)/$(ECO_RESULTS)/5_2_eco_clock.odb \
 			BPU_ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_2_eco_clock.spef \
 			run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_3_eco_vt || exit 1; \

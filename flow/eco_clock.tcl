@@ -30,8 +30,7 @@
 # and no detailed route runs in a session that has run the extraction:
 #   find     extract the input database and list the nets to mend
 #   route    insert the buffers, route those nets again, write 5_2_eco_clock.odb
-#   extract  extract that database for the timing ECO (5_2_eco_clock.spef), and
-#            stop on a leaf still over the threshold
+#   extract  extract that database for the timing ECO (5_2_eco_clock.spef)
 #   check    on the timing ECO's result (BPU_ECO_ODB), stop on a slow leaf, a
 #            setup or hold miss, or a port register outside the window
 
@@ -375,14 +374,14 @@ switch -- $step {
     write_sdc -no_timestamp $::env(RESULTS_DIR)/5_2_eco_clock.sdc
   }
   extract {
+    # A leaf still over the threshold, a setup or hold miss and the window
+    # are left to the timing ECO (flow/eco_vt.tcl swaps the driver of such a
+    # leaf), and the check session judges them all
     extract_and_read $::env(RESULTS_DIR)/5_2_eco_clock.spef
-    set still [report_slews "after the clock ECO" $threshold]
+    report_slews "after the clock ECO" $threshold
     puts [bpu_window_line "eco_clock" [bpu_port_registers]]
     report_worst_slack -max -digits 2
     report_worst_slack -min -digits 2
-    if {[dict size $still] > 0} {
-      error "eco_clock.tcl: leaf nets still over $threshold ps: [dict keys $still]"
-    }
   }
   check {
     extract_and_read $::env(RESULTS_DIR)/eco_check.spef

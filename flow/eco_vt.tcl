@@ -113,12 +113,106 @@ if {[llength $swapped] > 0} {
   eco_report "after the clock buffer swaps"
 }
 
-# Then setup, by threshold-voltage swaps on the paths that miss it (with the
-# clock buffers swapped first, since they move the capture edges)
-if {[eco_misses] > 0 && [sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_buffer_removal -verbose
-  eco_report "after threshold-voltage swaps"
+# A clock leaf whose register or clock-gate pins still see more than 60 ps
+# at the slow corner after the clock ECO (flow/eco_clock.tcl) gets an SLVT
+# driver: its wire stands, and the stronger edge at the driver takes a few
+# picoseconds off its far pins
+set leaf_threshold 60.0
+set leaf_swaps 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $leaf_threshold} { continue }
+  set cell [clock_driver $pin]
+  if {$cell eq ""} { continue }
+  set master [get_property $cell ref_name]
+  if {![regexp {^(BUF|CKINV|INV)\S*_ASAP7_75t_(L|R)$} $master]} { continue }
+  set fast [regsub {_(L|R)$} $master _SL]
+  replace_cell $cell [lindex [get_lib_cells */$fast] 0]
+  puts [format "eco: %s %s to %s, for %s at %.1f ps" [get_full_name $cell] $master $fast [get_full_name $pin] $slew]
+  incr leaf_swaps
 }
+puts "eco: $leaf_swaps clock leaf drivers swapped"
+
+# Then setup and hold, by threshold-voltage swaps along the paths that miss
+# them: faster flavours (R to L, L to SL) for setup, slower ones (SL to L,
+# L to R) for hold, on the launching register first and then on each cell of
+# the data path, never on the capturing register, and only between flavours
+# of one cell (the resizer's own swap move also trades a delay cell for a
+# buffer, which a routed database cannot take without new wires). A swap
+# stays only where its endpoint gains, the total miss of the other kind does
+# not grow and the other kind's worst slack stays at or above the lower of 0
+# and its value before. Setup comes first, with the clock buffers swapped
+# before it, since they move the capture edges.
+proc other_flavour {master kind} {
+  if {$kind eq "max"} {
+    if {[regexp {_ASAP7_75t_R$} $master]} { return [regsub {_R$} $master _L] }
+    if {[regexp {_ASAP7_75t_L$} $master]} { return [regsub {_L$} $master _SL] }
+  } else {
+    if {[regexp {_ASAP7_75t_SL$} $master]} { return [regsub {_SL$} $master _L] }
+    if {[regexp {_ASAP7_75t_L$} $master]} { return [regsub {_L$} $master _R] }
+  }
+  return ""
+}
+proc path_cells {path} {
+  set endpoint [get_property $path endpoint]
+  set last [expr {[$endpoint is_top_level_port] ? "" : [get_full_name [$endpoint instance]]}]
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} { continue }
+    set name [get_full_name [$pin instance]]
+    if {$name eq $last || [lsearch -exact $cells $name] >= 0} { continue }
+    lappend cells $name
+  }
+  return $cells
+}
+proc vt_repair {kind margin} {
+  set other [expr {$kind eq "max" ? "min" : "max"}]
+  set label [expr {$kind eq "max" ? "setup" : "hold"}]
+  set swaps 0
+  if {[sta::worst_slack -$kind] >= $margin} { return 0 }
+  set floor [expr {min(0.0, [sta::worst_slack -$other])}]
+  puts [format "eco: %s %.2f ps before its swaps, the other check's floor %.2f ps" $label \
+    [sta::worst_slack -$kind] $floor]
+  for {set pass 0} {$pass < 10 && [sta::worst_slack -$kind] < $margin} {incr pass} {
+    set gained 0
+    # Read every path before the first swap, which leaves the path objects
+    # stale
+    set work {}
+    foreach path [find_timing_paths -path_delay $kind -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+      lappend work [get_property $path endpoint] [path_cells $path]
+    }
+    foreach {endpoint names} $work {
+      foreach name $names {
+        set endpoint_slack [get_property $endpoint slack_$kind]
+        if {$endpoint_slack >= $margin} { break }
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        set swap [other_flavour $master $kind]
+        if {$swap eq "" || [llength [get_lib_cells -quiet */$swap]] == 0} { continue }
+        set tns [sta::total_negative_slack -$other]
+        replace_cell $cell [lindex [get_lib_cells */$swap] 0]
+        if {[get_property $endpoint slack_$kind] > $endpoint_slack
+            && [sta::total_negative_slack -$other] >= $tns
+            && [sta::worst_slack -$other] >= $floor} {
+          puts [format "eco: %s %s to %s, %s at %s %.2f to %.2f ps" $name $master $swap $label \
+            [get_full_name $endpoint] $endpoint_slack [get_property $endpoint slack_$kind]]
+          incr swaps
+          set gained 1
+        } else {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        }
+      }
+    }
+    if {!$gained} { break }
+  }
+  puts [format "eco: %d cells swapped for %s; setup %.2f ps, hold %.2f ps" $swaps $label \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  return $swaps
+}
+vt_repair max 5.0
+vt_repair min 1.0
+eco_report "after threshold-voltage swaps"
 
 # Signal nets with two or more pins and no wire
 proc unwired_nets {block} {
