@@ -104,7 +104,10 @@ finish: route
 # makes a port register late, and leaves routed again on M4 to M7, written as
 # 5_2_eco_clock.odb with its extraction. eco then runs the timing sessions on
 # it (threshold-voltage swaps, and only where misses remain, new and resized
-# cells), which write 6_1_fill.odb; the check session extracts that and stops
+# cells), which write 6_1_fill.odb; then delay cells before the scan inputs
+# that miss hold in the shift mode (flow/eco_hold.tcl, timed with the clock
+# ECO's extraction, which is that database's where no placement ECO ran,
+# and checked on its own extraction); the check session extracts it and stops
 # on a slow clock pin, a setup or hold miss or a port register outside its
 # window; the flow then writes the variant's final report and GDS.
 eco-clock: finish
@@ -119,7 +122,7 @@ eco-clock: finish
 	fi
 
 eco: eco-clock
-	$(call redo_on_change,eco,flow/eco_vt.tcl flow/eco.tcl flow/eco_route.tcl,$(ECO_RESULTS)/5_[3-6]_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_*)
+	$(call redo_on_change,eco,flow/eco_vt.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl,$(ECO_RESULTS)/5_[3-6]_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_*)
 	@if [ ! $(ECO_RESULTS)/eco_checked -nt $(ECO_RESULTS)/5_2_eco_clock.spef ]; then \
 		rm -f $(ECO_RESULTS)/eco_checked $(ECO_RESULTS)/eco_route_stopped \
 			$(ECO_RESULTS)/5_3_eco_vt.odb $(ECO_RESULTS)/6_1_fill.odb && \
@@ -134,6 +137,13 @@ eco: eco-clock
 				$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) \
 					run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route; }; } || exit 1; \
 		fi; \
+		$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) BPU_ECO_HOLD_STEP=route \
+			BPU_ECO_ODB=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb \
+			BPU_ECO_SPEF=$(CURDIR)/$(ECO_RESULTS)/5_2_eco_clock.spef \
+			run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_route || exit 1; \
+		$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) BPU_ECO_HOLD_STEP=check \
+			BPU_ECO_ODB=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb \
+			run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_check || exit 1; \
 		$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) BPU_ECO_ODB=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb \
 			BPU_ECO_CLOCK_STEP=check \
 			run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_6_eco_check || exit 1; \

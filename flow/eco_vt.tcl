@@ -210,7 +210,12 @@ proc vt_repair {kind margin} {
     [sta::worst_slack -max] [sta::worst_slack -min]]
   return $swaps
 }
-vt_repair max 5.0
+# Setup at 15 ps: sign-off's sessions, one corner each, choose other
+# reference registers for the port budgets than this session with two
+# corners, and read input paths up to 8 ps worse (-2.2 ps at the slow corner
+# against +5.9 ps here, on the first layout of this RTL), while those paths
+# keep about 100 ps of hold at the fast corner
+vt_repair max 15.0
 vt_repair min 1.0
 eco_report "after threshold-voltage swaps"
 
