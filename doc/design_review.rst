@@ -21,7 +21,8 @@ empty.
 The plan of release 1.1, the same RTL at a smaller outline with spare cells, was
 reviewed in the same way (S1 to S5). Its covering runs are recorded in
 ``runs/release_1_1.rst``. Two faults found in release 1.1 at clock and reset boundaries
-(R18, R19) and the constraint that their layout needed (R20) are recorded in
+(R18, R19), the constraint that their layout needed (R20) and a fault of the ECO's
+own window estimate with the clock nets that it hid (R21) are recorded in
 ``runs/release_1_2.rst``.
 
 .. list-table::
@@ -238,3 +239,18 @@ reviewed in the same way (S1 to S5). Its covering runs are recorded in
        ``signoff/bpu.toml``, since nothing reads ``scan_out`` outside the shift mode.
      - the layout run of release 1.2, sign-off ``timing``, ``exceptions`` and
        ``crossings``
+   * - R21
+     - The ECO judged the port-register window against the mean late arrival of the
+       port registers alone, where the specification's clocks item (sign-off's
+       ``clocks`` check) takes each register's latency midway between early and late
+       against the mean over every register of ``clk``. Its estimate read 43.4 ps where
+       sign-off read 54.5 ps, so a layout outside the window passed the ECO. Below the
+       late registers a level-5 clock net ran 55 to 75 um to its twelve leaves with
+       200 ps edges, and the tree hung four split clock gates 85 to 110 um from their
+       leaf buffers.
+     - blocks sign-off
+     - ``flow/clock_window.tcl`` measures the window as sign-off does, and
+       ``flow/eco_clock.tcl`` puts a buffer beside the far loads of such nets before the
+       timing ECO, whose check run stops on a register within 3 ps of the window's edge.
+     - the check run on the base database (fails at +72.3 ps) and on the ECO's result,
+       then sign-off ``clocks``

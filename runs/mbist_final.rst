@@ -1,6 +1,38 @@
 MBIST on the routed netlist
 ===========================
 
+Release 1.2
+-----------
+
+``make mbist-gate`` was run on the netlist of the release 1.2 database: ``6_final.v`` of
+the ECO variant (``release_1_2.rst``), md5 ``bbea559b723d4fce968c20bd505551a0``, written
+at 08:12 UTC by the ECO of commit a369516, in place in the results folder. Four-state
+Icarus, 265 s in all (compile 11 s, clean run 129 s, stuck-bit run 121 s):
+
+.. code-block:: text
+
+   mbist_gate: 63610 instances, 14 macros found
+   mbist_gate: IDCODE 1b9e0001
+   mbist_gate: start at 2173.170 ns (Update-DR, mask 3fff), cycle 2037
+   mbist_gate: status 0002 at the first poll
+   mbist_gate: done at 5393.170 ns (Capture-DR of poll 8), cycle 5056
+   mbist_gate: busy 2566 core cycles at be_upd_ready, cycles 2080 to 4645, 2218.736 to 4954.822 ns
+   mbist_gate: clean, four-state: final status 0001, failing: none
+   mbist_gate: stuck: stuck bits u_btb2 bit 37 at 1, u_t3_bank0 bit 12 at 0, expected to fail: u_btb2, u_t3_bank0
+   mbist_gate: stuck, four-state: final status 1011, failing: u_btb2, u_t3_bank0
+   mbist_gate: PASS: clean, four-state, stuck, four-state as expected, 265 s
+
+The start, the busy window and the done read fall on the same cycles as in release
+1.1's run below, and all 14 macros pass in the clean run; in the stuck-bit run exactly
+``u_btb2`` and ``u_t3_bank0`` fail. ``make mbist-gate-cases`` on the same netlist
+(141 s) failed on ``wrong_macro.case`` (``u_btb1`` read PASS where FAIL was expected)
+and stopped as unable to run on a missing netlist, as it should. The Verilator run was
+not repeated on this netlist.
+
+The same runs on the netlist of the ECO before it (commit 14643fc, md5
+``5ce8b6cccd4b9bee3018281b91f4a12d``, without the 35 swaps and 4 delay cells of
+a369516's ECO) gave the same cycles and results in 411 s and 140 s.
+
 Release 1.1
 -----------
 

@@ -1,10 +1,11 @@
 Release 1.2
 ===========
 
-Release 1.2 is to mend two faults of release 1.1 at clock and reset boundaries and lay
-the block out again from synthesis. Its RTL is that of commit a308095. The first layout
-of it is not closed (`What is left`_), no sign-off run has read it, and release 1.2 has
-not been made. Every figure below names the run that gave it.
+Release 1.2 mends two faults of release 1.1 at clock and reset boundaries and lays the
+block out again from synthesis. Its RTL is that of commit a308095. Its database is the
+ECO of commit a369516 on the layout run below, which ``signoff run --record`` passed
+(`Sign-off`_). Every figure below names the run that gave it; what remains open is under
+`What is left`_.
 
 AXI reset one edge late
 -----------------------
@@ -166,7 +167,11 @@ The detailed route took 2 h 30 min against 4 h 14 min for release 1.1 at 12 thre
 with nearly the same violation counts after each iteration (release 1.1: 25,731, 3,611,
 2,511, 62). Two more threads do not account for the difference, which was not traced.
 
-The ECO's threshold-voltage step swapped three clock buffers to SLVT for the
+The first ECO
+-------------
+
+The first ECO ran ``make eco`` from commit c319534, with the threshold-voltage step first
+and the clock leaves last. Its threshold-voltage step swapped three clock buffers to SLVT for the
 port-register window (``clkbuf_5_17_0_clk_regs``, ``clkbuf_leaf_302_clk_regs`` and
 ``clkbuf_leaf_303_clk_regs``) and read setup +2.49 ps and hold +2.47 ps after them in
 the flow's own timing. The clock step then found five leaves over 60 ps at the slow
@@ -223,28 +228,244 @@ limit at the typical corner on this database, but the ``clk`` port-register wind
 not. The threshold-voltage step had swapped three buffers above
 ``u_history/redirect_target`` and estimated the worst register at 43.4 ps from a mean
 arrival of 434.8 ps at the slow corner, where sign-off reads 54.5 ps from a mean of
-394.9 ps. The step's estimate of the mean differs from sign-off's by 40 ps, which was not
-traced. The ``cfg_clk`` window (8.4 ps of 106.7) and the balance of ``cfg_clk`` to ``clk``
-(417.3 against 394.9 ps mean at the slow corner) pass.
+394.9 ps. The cause of that difference is given below. The ``cfg_clk`` window (8.4 ps
+of 106.7) and the balance of ``cfg_clk`` to ``clk`` (417.3 against 394.9 ps mean at the
+slow corner) pass.
 
-Sign-off of the whole database was not run: its layout has no accepted ECO result.
-Before it, ``signoff run --only structure,crossings`` and ``--only equiv,rtl`` on the
-global-route database passed (``crossings`` 13 of 13 items, 37 crossings, after the
-``scan_out`` entry of c319534), as did ``--early`` on the placed database with the
-constraints of 6c095dc.
+Causes read from the first ECO's database
+------------------------------------------
+
+OpenROAD sessions on that database with sign-off's own parasitics of that run
+(``build/signoff/.../parasitics/SS.spef`` and ``FF.spef``, one corner loaded at a time)
+gave two causes.
+
+* The window's mean. ``flow/eco_vt.tcl`` took each port register's late arrival and
+  compared it with the mean of the port registers alone. Sign-off takes each register's
+  latency midway between its early and late arrival, and the mean over all 11,874
+  registers of ``clk``, which is also the reference that ``at_mean_arrival`` gives the
+  port budgets of the constraints. Measured that way (``mean_clock_arrival clk``), the
+  mean read 394.9 ps at the slow corner and 229.3 ps at the fast one, as sign-off's, and
+  ``u_history/redirect_target[14]`` +54.6 and +59.0 ps from them (sign-off 54.5 and
+  59.1). The 40 ps between the two estimates was this
+  difference of definition. ``flow/clock_window.tcl`` now measures the window with
+  ``::clock_arrival::measure``, the helper of ``/opt/signoff/sdc.tcl`` that the
+  constraints source already, at every corner loaded.
+* The late registers. All 30 registers over the window hang below
+  ``clknet_5_17_0_clk_regs``: its buffer at (234, 36) drives twelve leaf buffers 55 to
+  75 um away at x 170 to 186, y 2 to 28, over a route on M4 and M5 that climbs to y 53
+  first. The edges at the leaf inputs were 194 to 210 ps at the slow corner, and the
+  net's wire delayed the clock by 58.7 ps at the fast corner (path report to
+  ``redirect_target[14]``). 57 other clock nets had a load over 45 ps; the next worst was
+  120 ps (``clknet_2_0_0_clk``), with no port register late below it.
+
+The clock nets, mended first
+----------------------------
+
+Commits b0376f7 and 14643fc reorder the ECO. ``make eco-clock`` runs
+``flow/eco_clock.tcl`` on ``6_final.odb``: it lists each leaf whose register or clock-gate
+pins see more than 60 ps at the slow corner, and each clock net with the longest wire
+delay on the clock path of a port register more than 45.3 ps (the window less 8 ps)
+from the mean; loads further than 40 um from their driver get a buffer
+(``BUFx12_ASAP7_75t_SL``) at their centre, legalized with every other cell locked, and a
+slow leaf with no far load is routed again on M4 to M7. ``make eco`` then runs the
+threshold-voltage step on that database and its extraction, and the check run last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session (``make eco-clock``, then ``make eco``), 14 threads where routed
+     - Wall time
+     - What it did
+   * - ``5_2_eco_clock_find``, from 05:35 UTC
+     - 4 min
+     - 5 leaves over 60 ps (as the first ECO found); ``redirect_target[14]`` at +72.3 ps
+       from the mean at the slow corner before any swap, 30 registers over;
+       ``clknet_5_17_0_clk_regs`` 69.5 ps of wire on its path. 6 changes: buffers for the
+       far clock gates of ``clknet_leaf_35_clk``, ``_47``, ``_21`` and ``_48`` and for the
+       twelve loads of ``clknet_5_17_0_clk_regs``, and the ``u_ftq0`` leaf routed again
+   * - ``5_2_eco_clock_route``
+     - 30 min (detailed route 23 min 53 s)
+     - 5 buffers, each legalized within 1.5 um of its place; 11 clock nets routed again,
+       129 violations after the first iteration and 0 at the end; 400 non-default rules
+       set aside for the route and restored, fill out and back, 0 unwired nets
+   * - ``5_2_eco_clock_extract``
+     - 4 min
+     - worst clock pin slew 60.3 ps at the slow corner (the ``u_ftq0`` leaf, on M1 to M3
+       still); the window +31.6 ps of 53.3, 0 registers over; setup -2.34 ps (three
+       input paths into ``u_history/redirect_target`` and ``u_update/arrived_request``),
+       hold -5.66 ps (seven paths, two into ``u_btb3``'s write data, five scan hops in the
+       queues)
+   * - ``5_3_eco_vt``, from 06:37 UTC
+     - 8 min
+     - 0 window swaps; the ``u_ftq0`` leaf's driver to SLVT; 7 hold-chain buffers
+       ``BUFx2`` R to L on the three input paths for setup; 8 launching registers
+       ``SDFHx1`` L to R for hold; setup +5.87 ps, hold +1.79 ps in the flow's timing;
+       the 16 swaps applied to the routed database read from disk, with no wire moved
+   * - ``5_6_eco_check``
+     - 3 min
+     - worst clock pin slew 58.3 ps at the slow corner, 0 leaves over 60 ps; the window
+       +31.6 ps of 53.3; setup +5.87 ps, hold +1.79 ps: passed
+   * - final report and GDS (``6_*``)
+     - about 11 min
+     - 63,592 cells, 52.43% utilization, hold buffers 2.99% of cell area, SLVT 10.61%
+       (``scripts/check_cells.py`` on ``6_final.odb``)
+
+The stage split came after the clock sessions had run with commit b0376f7's
+``flow/eco_clock.tcl``, whose extract step stopped on the 60.3 ps leaf once it had
+written its extraction. Commit 14643fc changed only that step, to leave the leaf to the
+threshold-voltage step, so the build's ``eco_clock`` stamp was set by hand to the new
+file's checksum and the clock sessions' results (find, route and extraction, which the
+two versions write alike) were kept. The check run's stop was seen to work: run on the
+base ``6_final.odb`` it failed on the five slow leaves and on ``redirect_target[14]`` at
++72.3 ps, beyond 50.3 ps.
+
+The first trial of the threshold-voltage step on the clock ECO's database used the
+resizer's swap move for setup. It changed ``hold8966`` from ``HB4xp67_ASAP7_75t_R`` to
+``BUFx4_ASAP7_75t_SL``, a different cell, and the step's apply check refused it, as it
+should. The step now makes its own swaps between flavours of one cell, path by path,
+with a guard on the other check; a second trial crashed on path objects read after a
+swap, and the step now reads every path before its first swap.
+
+First sign-off of the new layout
+--------------------------------
+
+``signoff run signoff/bpu.toml --record -j 8 --out build/signoff/record`` from commit
+520a231 (the views of that database committed), from 07:11 UTC, about 31 min:
+``SIGNOFF FAIL bpu (not signed off): 28 passed; failed: slack; not applicable: frozen,
+antenna, levels, faults, record``. ``clocks`` passed all 27 items, the ``clk`` window
+and the clock slew among them. The five failing items of ``slack``::
+
+   fail setup/func/SS -0.002165 ns, be_redir_target[20] to u_history/redirect_target[20]$_DFF_P_/D; 4 of 25607 endpoints miss
+   fail setup/mbist/SS (the same paths)
+   fail hold/shift/SS -0.01398 ns, scan_in[0] to u_tap/state[3]$_DFF_P_/SI; 4 of 37636 endpoints miss
+   fail hold/shift/TT -0.016087 ns (the same paths)
+   fail hold/shift/FF -0.014449 ns (the same paths)
+
+* The setup misses are input paths into the registers that the clock ECO brought in,
+  which the threshold-voltage step had left at +5.9 ps. Sign-off's session of the slow
+  corner takes ``u_ftq1/entry_meta[669]`` as the reference register of the port
+  budgets, where the ECO's session with both corners took ``u_ftq1/entry_history[512]``
+  (``at_mean_arrival`` picks the register nearest the mean at every corner loaded), so
+  the budgets start at another arrival. At the fast corner the same paths keep 106 to
+  110 ps of hold. Commit a369516 sets the step's setup margin to 15 ps.
+* The hold misses are the four chains that now start at TAP flops (``u_tap/state[3]``,
+  ``state[9]``, ``tap_tlr_pulse`` and ``dr_shift[28]``), which the ``tck`` tree clocks
+  through the ``tck`` mux in the shift mode, 44 ps after the reference register at the
+  fast corner. No ECO step timed the shift mode; whether the routed database before the
+  ECO had the same misses was not read. A trial of threshold-voltage swaps on the three
+  SLVT buffers of each path gained about 8 ps, not enough, so commit a369516 adds
+  ``flow/eco_hold.tcl``: a delay cell before each scan input that misses hold in the
+  shift mode, from ``HB1xp67`` up until its estimate clears 10 ps, legalized and routed
+  as in the clock ECO, and a check of the shift mode on its own extraction. In a trial it
+  chose ``HB4xp67`` for ``state[3]`` and ``HB3xp67`` for the other three.
+
+The ECO again
+-------------
+
+``make eco`` from commit a369516 in the same folder, from 07:41 UTC: the eco stamp's new
+file list redid the timing stage and kept the clock stage's results (its stamp as set
+above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Wall time
+     - What it did
+   * - ``5_3_eco_vt``
+     - about 3 min
+     - the ``u_ftq0`` leaf's driver to SLVT; 26 cells R to L for setup (the hold-chain
+       buffers of the input paths into the registers that the clock ECO brought in), 8
+       launching registers L to R for hold; setup +15.52 ps, hold +1.79 ps in the flow's
+       timing; 35 swaps applied to the routed database read from disk, no wire moved
+   * - ``5_5_eco_hold_route``
+     - about 21 min
+     - 4 scan inputs missed hold in the shift mode, at -22.0, -20.3, -18.9 and -18.1 ps in
+       the flow's timing: ``HB4xp67_ASAP7_75t_R`` before ``u_tap/state[3]/SI`` and
+       ``HB3xp67_ASAP7_75t_R`` before ``u_tap/state[9]``, ``u_tap/tap_tlr_pulse`` and
+       ``u_tap/dr_shift[28]``, estimated +20.4, +11.3, +11.6 and +11.9 ps before routing;
+       8 nets routed again, 1 violation after the first iteration and 0 at the end
+   * - ``5_5_eco_hold_check``
+     - about 3 min
+     - shift mode on its own extraction: setup +663.6 ps, hold +1.79 ps: passed
+   * - ``5_6_eco_check``
+     - about 3 min
+     - worst clock pin slew 58.3 ps at the slow corner; the window +31.6 ps of 53.3;
+       setup +15.52 ps, hold +1.79 ps: passed
+   * - final report and GDS (``6_*``)
+     - about 9 min
+     - 63,596 cells, 52.43% utilization, hold buffers 2.99% of cell area (the 4 delay
+       cells, named ``eco_holdbuf_*``, are not counted among them), SLVT 10.61%
+       (``scripts/check_cells.py`` on ``6_final.odb``); ``6_final.v`` md5
+       ``bbea559b723d4fce968c20bd505551a0``
+
+The placement ECO (``flow/eco.tcl``, and ``flow/eco_route.tcl`` behind it) did not run:
+the threshold-voltage step left no miss in the func mode.
+
+Sign-off
+--------
+
+* ``make views`` and ``make views-commit`` on that database: the Liberty models and the
+  chain order changed, the LEF and the SDCs did not (commit 31f395c, with the layout
+  picture redrawn by ``make layout-png``).
+* ``signoff run signoff/bpu.toml --record -j 8 --out build/signoff/record`` from commit
+  31f395c, from 08:31 UTC, about 27 min: ``SIGNOFF PASS bpu: 29 passed; not applicable:
+  frozen, antenna, levels, faults, record``. Its figures are ``runs/signoff.csv`` of the
+  release commit. Against release 1.1's file, cell area, excepted endpoints (248 against
+  208, the 14 ``fail_hold`` flops and the new ``tck`` bounds), hold and setup slack,
+  power, synthesized cells, timed endpoints and wire length moved.
+* ``signoff run signoff/bpu.toml --release -j 8 --out build/signoff/release`` from the
+  release commit: its verdict is recorded in the commit after it.
+
+Figures of the record run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Sign-off
+   * - setup, func and mbist
+     - +7.5 ps at SS (``be_redir_target[24]`` into ``u_history/redirect_target[24]``),
+       +182.3 ps at TT, +278.8 ps at FF
+   * - hold, every mode
+     - +1.8 ps at FF (``u_ftq1/entry_pc[323]`` to ``u_ftq1/entry_block[414]/SI``), +12.8 ps
+       at TT, +22.4 ps at SS; the shift mode's worst is the same scan hop
+   * - ``clk`` port window
+     - 31.6 ps at SS, 25.1 at TT, 23.9 at FF, of 53.3 ps, 0 of 262 registers over;
+       ``cfg_clk`` 8.4 of 106.7 ps
+   * - clock slew
+     - 54.2 ps at TT (``u_ftq0/entry_history[48]``), 0 of 11,874 pins over 60 ps
+   * - data slew, capacitance
+     - 301.0 ps at FF (``u_ftq0/_21684_/A1``), 18.0 fF, no pin over
+   * - routing, DRC, LVS
+     - 0 violations, 0 opens of 63,464 signal nets, 531,214 um of wire; the deck's 258
+       rules pass; LVS passes
+   * - power, IR
+     - 36.3 mW on the MBIST workload at TT (24.8 mW of macros); drop 1.14% (7.96 mV) on
+       VDD and 1.20% on VSS, of 2.4%
+   * - equivalence, gate-level bench, crossings
+     - all registers, outputs and macro inputs proved equal; 24 of 24 runs pass on both
+       netlists; 37 crossings listed and passed
+   * - bench, coverage, mutants
+     - 17 of 17; 98.5% of lines and 97.2% of branches; 93.3% of all and 80.0% of control
+       mutants
+
+Own checks on the same database (``make own-checks`` from commit 31f395c, all passed):
+bump feed points, the floorplan and scan check (19 items), cell mix (above), the spare
+cells (32 clusters, 0.554% of cell area), the reset X check (11 outputs known in all 301
+samples), the chain trace and the scan shift simulation in Verilator and four-state
+Icarus with its bad cases (``scan_final.rst``). ``make mbist-gate`` passed on the same
+netlist (``mbist_final.rst``).
 
 What is left
 ------------
 
-* The clock tree of this layout hangs single clock gates of ``u_ftq0`` and ``u_ftq1`` on
-  leaves whose buffer stands beside a balance buffer 90 to 170 um away. Routing them
-  higher is not enough. Either the tree must not build such leaves (the clustering or
-  balance settings of the tree step), or a buffer beside each far clock gate must be
-  added by a placement ECO, which moves that gate's registers by about one buffer delay
-  and needs the hold margin of their paths read first.
-* The ``clk`` port-register window misses by 1.2 to 5.8 ps on 30 of 262 registers, and
-  the ECO's own estimate of that window does not agree with sign-off's.
-* With both closed, the ECO, views, ``signoff run --record``, the release run, the
-  gate-level MBIST and scan simulations of the new netlist, and a clean rebuild from
-  the release commit are still to be run. The present build's stages before the ECO ran
-  with the constraints of 9f82c5c (above).
+* A clean rebuild from the release commit, in a fresh clone with one ``make signoff``
+  (about 5 to 6 h on this host), has not been run. The release database's stages before
+  the ECO ran with the constraints of 9f82c5c, and two stamps were set by hand (above).
+* Sign-off reads input paths up to 8 ps worse than the ECO's own timing, whose session
+  with two corners picks another reference register for the port budgets; the setup
+  margin of 15 ps covers it here, but the two are not made to agree.
+* Whether the routed database before the ECO already missed the shift-mode hold, and
+  why the detailed route took 2 h 30 min against release 1.1's 4 h 14 min, were not
+  traced.

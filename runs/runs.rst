@@ -18,6 +18,24 @@ macros. Figures at placement use ideal clocks and wires estimated from placement
      - DRC
      - Area (um2)
      - Record
+   * - RTL of a308095, scripts of 9f82c5c, ECO of a369516 (release 1.2)
+     - routed and ECO (sign-off, slow, typical and fast corners)
+     - +7.5
+     - 0
+     - 1.8
+     - 0
+     - 0
+     - 9,508 (140 of taps beside)
+     - ``release_1_2.rst``
+   * - RTL of a308095, scripts of 9f82c5c, ECO of 14643fc (not signed off: setup -2.2 ps at SS on input paths, shift-mode hold -16.1 ps at TT)
+     - routed and ECO (sign-off, slow, typical and fast corners)
+     - -2.2
+     - -3.5
+     - -16.1
+     - 0
+     - 0
+     - 9,508 (140 of taps beside)
+     - ``release_1_2.rst``
    * - RTL of a308095, scripts of 9f82c5c, ECO of c319534 (not closed: the clock ECO step stopped on four leaves over 60 ps at the slow corner)
      - routed and ECO up to its clock step (the flow's own timing, slow and fast corners)
      - +4.05

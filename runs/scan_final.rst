@@ -1,12 +1,99 @@
 Scan chains of the routed database
 ==================================
 
+Release 1.2
+-----------
+
+The chains of the release 1.2 database (``release_1_2.rst``; the ECO variant's
+``6_final.odb`` and ``6_final.v``, md5 ``bbea559b723d4fce968c20bd505551a0``, from the
+layout run of a308095's RTL with the ECO of a369516), by ``make own-checks`` from
+commit 31f395c. ``make scan-chains-final`` traced 12 chains of 985 to 987 flops with 31
+lockup latches, the longest hop 27.0 um (chain 8), in 4 s. Chains 0, 2, 3 and 4 carry
+the ECO's delay cell before their first flop's SI, counted with the hop buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Hop buffers
+     - Longest hop (um)
+   * - 0
+     - 986
+     - 5
+     - 235
+     - 26.8
+   * - 1
+     - 987
+     - 2
+     - 179
+     - 24.6
+   * - 2
+     - 986
+     - 2
+     - 118
+     - 26.9
+   * - 3
+     - 987
+     - 2
+     - 229
+     - 27.0
+   * - 4
+     - 987
+     - 3
+     - 190
+     - 26.9
+   * - 5
+     - 986
+     - 3
+     - 173
+     - 26.9
+   * - 6
+     - 985
+     - 4
+     - 139
+     - 26.9
+   * - 7
+     - 987
+     - 2
+     - 144
+     - 26.7
+   * - 8
+     - 987
+     - 2
+     - 156
+     - 27.0
+   * - 9
+     - 985
+     - 2
+     - 151
+     - 26.9
+   * - 10
+     - 987
+     - 2
+     - 129
+     - 26.9
+   * - 11
+     - 987
+     - 2
+     - 126
+     - 26.6
+
+The scan shift simulation (``make scan-sim``, Verilator) passed all 12 chains, 24,272
+bits, in 74 s, and four-state in Icarus (`make scan-sim-icarus`) in 864 s. `make scan-sim-cases` failed on
+an SI taken from another chain and on two swapped flops, and stopped as unable to run on an unparsed order file and
+on a missing netlist, as it should.
+
+Release 1.1
+-----------
+
 The chains of the release 1.1 database (``release_1_1.rst``; the ECO variant,
 ``build/flow/results/asap7/bpu/eco/6_final.odb``, built by ``make signoff`` from the RTL
 of dafc9b4, the flow scripts of commit 08679f9 and the ECO of commit 6ca2321) were
 traced from the database and shifted through in simulation, as part of that build's
 views and own checks. Its netlist is the one of the earlier ECO of 0058ac4 (same md5);
-the checks were run on both, with the same results but for the run times given below. These are the chain results of the hand-off. Release 1.0's
+the checks were run on both, with the same results but for the run times given below. These were the chain results of release 1.1's hand-off. Release 1.0's
 chains (scripts of b300041, ``release.rst``) are given after them.
 
 Chain order
