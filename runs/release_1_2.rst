@@ -3,8 +3,8 @@ Release 1.2
 
 Release 1.2 mends two faults of release 1.1 at clock and reset boundaries and lays the
 block out again from synthesis. Its RTL is that of commit a308095. Its database is the
-ECO of commit a369516 on the layout run below, which ``signoff run --record`` passed
-(`Sign-off`_). Every figure below names the run that gave it; what remains open is under
+ECO of commit a369516 on the layout run below, which ``signoff run --record`` and
+``--release`` passed (`Sign-off`_). Release 1.2 is commit 1fba576 (tag ``v1.2``). Every figure below names the run that gave it; what remains open is under
 `What is left`_.
 
 AXI reset one edge late
@@ -236,7 +236,7 @@ Causes read from the first ECO's database
 ------------------------------------------
 
 OpenROAD sessions on that database with sign-off's own parasitics of that run
-(``build/signoff/.../parasitics/SS.spef`` and ``FF.spef``, one corner loaded at a time)
+(``parasitics/SS.spef`` and ``FF.spef`` of its output folder, one corner loaded at a time)
 gave two causes.
 
 * The window's mean. ``flow/eco_vt.tcl`` took each port register's late arrival and
@@ -248,7 +248,7 @@ gave two causes.
   ``u_history/redirect_target[14]`` +54.6 and +59.0 ps from them (sign-off 54.5 and
   59.1). The 40 ps between the two estimates was this
   difference of definition. ``flow/clock_window.tcl`` now measures the window with
-  ``::clock_arrival::measure``, the helper of ``/opt/signoff/sdc.tcl`` that the
+  ``::clock_arrival::measure``, the procedure of ``/opt/signoff/sdc.tcl`` that the
   constraints source already, at every corner loaded.
 * The late registers. All 30 registers over the window hang below
   ``clknet_5_17_0_clk_regs``: its buffer at (234, 36) drives twelve leaf buffers 55 to
@@ -415,7 +415,9 @@ Sign-off
   208, the 14 ``fail_hold`` flops and the new ``tck`` bounds), hold and setup slack,
   power, synthesized cells, timed endpoints and wire length moved.
 * ``signoff run signoff/bpu.toml --release -j 8 --out build/signoff/release`` from the
-  release commit: its verdict is recorded in the commit after it.
+  release commit 1fba576 (tag ``v1.2``), from 09:00 UTC, about 32 min: ``SIGNOFF PASS
+  bpu: 30 passed; not applicable: frozen, antenna, levels, faults``. The release bars
+  held: ``record`` passed all 21 items against the renewed ``runs/signoff.csv``.
 
 Figures of the record run:
 

@@ -18,7 +18,7 @@ macros. Figures at placement use ideal clocks and wires estimated from placement
      - DRC
      - Area (um2)
      - Record
-   * - RTL of a308095, scripts of 9f82c5c, ECO of a369516 (release 1.2)
+   * - RTL of a308095, scripts of 9f82c5c, ECO of a369516 (release 1.2, commit 1fba576)
      - routed and ECO (sign-off, slow, typical and fast corners)
      - +7.5
      - 0

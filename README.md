@@ -13,7 +13,7 @@ queues (blue) along the north edge, the lookup pipelines (orange), the history (
 update unit (purple) at mid-length, the test and control units (pink) at the west edge, the 32 spare-cell clusters
 (black), and fill (grey).
 
-**Release 1.2 is tag `v1.2`**, the signed-off release. Its RTL is that of commit a308095,
+**Release 1.2 is commit 1fba576** (tag `v1.2`), the signed-off release. Its RTL is that of commit a308095,
 which mends two faults of release 1.1 at clock and reset boundaries (`runs/release_1_2.rst`, review rows R18 to R20):
 the AXI4-Lite slave now clears from the first `cfg_clk` edge that samples `axi_aresetn` low, and the MBIST status
 crosses to `tck` as a code that changes one bit at a time, with the fail flags held at the TAP while it sees done.
@@ -22,8 +22,9 @@ out again from synthesis at release 1.1's outline: one `make signoff` in a fresh
 the routed database (detailed route 2 h 30 min at 14 threads, 0 violations), then, in the same folder, the ECO of
 commits b0376f7 to a369516 (`make eco-clock`, `make eco`): buffers beside the far loads of five slow clock nets,
 which brought the `clk` port registers inside their window (R21), 35 threshold-voltage swaps for setup, hold and one
-leaf, and 4 delay cells before the scan inputs that missed hold in the shift mode. The verdict of `signoff run signoff/bpu.toml
---release` from the release commit on that database is in `runs/release_1_2.rst`. The stages before the ECO ran with the
+leaf, and 4 delay cells before the scan inputs that missed hold in the shift mode. `signoff run signoff/bpu.toml
+--release` from that commit ended `SIGNOFF PASS bpu: 30 passed` (not applicable: frozen, antenna, levels,
+faults) on that database. The stages before the ECO ran with the
 constraints of 9f82c5c, whose exceptions bound and relax the same paths as the committed ones, and the build's
 constraints and `eco_clock` stamps were set by hand, as `runs/release_1_2.rst` says. A fresh clone of the release
 commit has not been built from its first stage (about 5 to 6 h on this host). The placement ECO scripts
