@@ -4,7 +4,8 @@ Release 1.2
 Release 1.2 mends two faults of release 1.1 at clock and reset boundaries and lays the
 block out again from synthesis. Its RTL is that of commit a308095. Its database is the
 ECO of commit a369516 on the layout run below, which ``signoff run --record`` and
-``--release`` passed (`Sign-off`_). Release 1.2 is commit 1fba576 (tag ``v1.2``). Every figure below names the run that gave it; what remains open is under
+``--release`` passed (`Sign-off`_). Release 1.2 is commit 1fba576 (tag ``v1.2``).
+Every figure below names the run that gave it; what remains open is under
 `What is left`_.
 
 AXI reset one edge late
