@@ -530,6 +530,6 @@ Known limits
   shift states rather than left high impedance, and the TAP has no boundary-scan
   register (see ``doc/tap.rst``).
 * ``trst_n`` reaches the TAP controller through a synchronizer, so the TAP still
-  follows ``tms`` on the first two rising edges of ``tck`` after ``trst_n`` falls,
-  where IEEE 1149.1 resets it at once. Assert ``trst_n`` with the TAP in a state that
-  ``tms`` holds, as ``doc/tap.rst`` describes.
+  follows ``tms`` on the first two or three rising edges of ``tck`` after ``trst_n``
+  falls, where IEEE 1149.1 resets it at once. Assert ``trst_n`` with the TAP in a state
+  that ``tms`` holds, as Reset in ``doc/tap.rst`` describes.

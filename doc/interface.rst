@@ -46,8 +46,10 @@ Clocks and resets
      - low, asynchronous at the port
      - the TAP controller and its registers. It is synchronized into ``tck``, so it
        must be held low for at least three ``tck`` cycles, and the TAP still follows
-       ``tms`` on the first two rising edges of ``tck`` after it falls. Five ``tck``
-       cycles with ``tms`` high reset the TAP as well.
+       ``tms`` on the first two or three rising edges of ``tck`` after it falls.
+       Assert ``trst_n`` with the TAP in a state that ``tms`` holds; the details are
+       under Reset in ``doc/tap.rst``. Five ``tck`` cycles with ``tms`` high reset the
+       TAP as well.
 
 Every flop in the block has a synchronous reset or none. What each reset does on its
 own is described under `Resets`_.
