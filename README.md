@@ -13,23 +13,16 @@ queues (blue) along the north edge, the lookup pipelines (orange), the history (
 update unit (purple) at mid-length, the test and control units (pink) at the west edge, the 32 spare-cell clusters
 (black), and fill (grey).
 
-**Release 1.2 is commit 1fba576** (tag `v1.2`), the signed-off release. Its RTL is that of commit a308095,
-which mends two faults of release 1.1 at clock and reset boundaries (`runs/release_1_2.rst`, review rows R18 to R20):
-the AXI4-Lite slave now clears from the first `cfg_clk` edge that samples `axi_aresetn` low, and the MBIST status
-crosses to `tck` as a code that changes one bit at a time, with the fail flags held at the TAP while it sees done.
-The testbench and `make status-crossing-cases` fail on release 1.1's RTL and pass on the new one. The block was laid
-out again from synthesis at release 1.1's outline: one `make signoff` in a fresh folder from commit 9f82c5c through
-the routed database (detailed route 2 h 30 min at 14 threads, 0 violations), then, in the same folder, the ECO of
-commits b0376f7 to a369516 (`make eco-clock`, `make eco`): buffers beside the far loads of five slow clock nets,
-which brought the `clk` port registers inside their window (R21), 35 threshold-voltage swaps for setup, hold and one
-leaf, and 4 delay cells before the scan inputs that missed hold in the shift mode. `signoff run signoff/bpu.toml
---release` from that commit ended `SIGNOFF PASS bpu: 30 passed` (not applicable: frozen, antenna, levels,
-faults) on that database. The stages before the ECO ran with the
-constraints of 9f82c5c, whose exceptions bound and relax the same paths as the committed ones, and the build's
-constraints and `eco_clock` stamps were set by hand, as `runs/release_1_2.rst` says. A fresh clone of the release
-commit has not been built from its first stage (about 5 to 6 h on this host). The placement ECO scripts
-(`flow/eco.tcl`, `flow/eco_route.tcl`) stay in `make eco`, which runs them only where threshold-voltage swaps leave
-a miss; on this layout they found no work and did not run.
+**Release 1.2 is commit 1fba576** (tag `v1.2`). It is not signed off as the requirements define it, because its
+database was not built by one `make signoff` from a clean checkout, and `signoff/pending` lists that run as missing.
+Its RTL is that of commit a308095, which mends two faults of release 1.1 at clock and reset boundaries
+(`runs/release_1_2.rst`, review rows R18 to R20): the AXI4-Lite slave now clears from the first `cfg_clk` edge that
+samples `axi_aresetn` low, and the MBIST status crosses to `tck` as a code that changes one bit at a time, with the
+fail flags held at the TAP while it sees done. The testbench and `make status-crossing-cases` fail on release 1.1's
+RTL and pass on the new one. The release database was built in one folder whose stages before the ECO ran with the
+constraints of commit 9f82c5c and whose ECO ran from commits b0376f7 to a369516, with the constraints and
+`eco_clock` stamps set by hand (`runs/release_1_2.rst`). `signoff run signoff/bpu.toml --release` from 1fba576
+ended `SIGNOFF PASS bpu: 30 passed` (not applicable: frozen, antenna, levels, faults) on that database.
 
 **Release 1.1 is commit 2daaf5e** (tag `v1.1`), the release before: the RTL of release 1.0 (commit dafc9b4, frozen) at the outline that
 the present die limit gives (core 344.52 x 84.51 um, die 346.68 x 86.67 um, 30,046.8 um2), with 32 clusters of spare
@@ -123,9 +116,8 @@ Open:
   picks another reference register for the port budgets than sign-off's sessions of one corner each; its setup
   margin of 15 ps covers that on this layout (+7.5 ps at SS in sign-off against +15.5 ps in the ECO), but the two
   are not made to agree.
-- The release database comes from one build folder whose ECO was run from later commits than its first stages, with
-  two stamps set by hand (`runs/release_1_2.rst`), not from one `make signoff` of a fresh clone of the release
-  commit; that rebuild (about 5 to 6 h on this host, 2 h 30 min of it in the detailed route) has not been run.
+- Release 1.2 is not signed off: no `make signoff` from a clean checkout of the release commit has passed
+  (`signoff/pending`, row `make-signoff`).
 - Why the detailed route took 2 h 30 min here against 4 h 14 min for release 1.1, and whether the routed database
   before the ECO already missed the shift-mode hold, were not traced.
 - Release 1.0's own record says that the 10 ps rise in clock slew and the 115 extra hold cells against the closure
