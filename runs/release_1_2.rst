@@ -4,7 +4,8 @@ Release 1.2
 Release 1.2 mends two faults of release 1.1 at clock and reset boundaries and lays the
 block out again from synthesis. Its RTL is that of commit a308095. Its database is the
 ECO of commit a369516 on the layout run below, which ``signoff run --record`` and
-``--release`` passed (`Sign-off`_). Release 1.2 is commit 1fba576 (tag ``v1.2``).
+``--release`` passed (`Sign-off`_). Release 1.2 is commit 1fba576 (tag ``v1.2``). One ``make signoff`` in a fresh clone of that commit
+built the same database again (``rebuild_1_2.rst``).
 Every figure below names the run that gave it; what remains open is under
 `What is left`_.
 
@@ -463,9 +464,6 @@ netlist (``mbist_final.rst``).
 What is left
 ------------
 
-* A clean rebuild from the release commit, in a fresh clone with one ``make signoff``
-  (about 5 to 6 h on this host), has not been run. The release database's stages before
-  the ECO ran with the constraints of 9f82c5c, and two stamps were set by hand (above).
 * Sign-off reads input paths up to 8 ps worse than the ECO's own timing, whose session
   with two corners picks another reference register for the port budgets; the setup
   margin of 15 ps covers it here, but the two are not made to agree.

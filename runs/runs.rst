@@ -18,6 +18,15 @@ macros. Figures at placement use ideal clocks and wires estimated from placement
      - DRC
      - Area (um2)
      - Record
+   * - Commit 1fba576 in a fresh clone, one ``make signoff`` (release 1.2 rebuilt; every database equal to the release build's)
+     - routed and ECO (sign-off, slow, typical and fast corners)
+     - +7.5
+     - 0
+     - 1.8
+     - 0
+     - 0
+     - 9,508 (140 of taps beside)
+     - ``rebuild_1_2.rst``
    * - RTL of a308095, scripts of 9f82c5c, ECO of a369516 (release 1.2, commit 1fba576)
      - routed and ECO (sign-off, slow, typical and fast corners)
      - +7.5

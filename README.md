@@ -13,16 +13,14 @@ queues (blue) along the north edge, the lookup pipelines (orange), the history (
 update unit (purple) at mid-length, the test and control units (pink) at the west edge, the 32 spare-cell clusters
 (black), and fill (grey).
 
-**Release 1.2 is commit 1fba576** (tag `v1.2`). It is not signed off as the requirements define it, because its
-database was not built by one `make signoff` from a clean checkout, and `signoff/pending` lists that run as missing.
-Its RTL is that of commit a308095, which mends two faults of release 1.1 at clock and reset boundaries
+**Release 1.2 is commit 1fba576** (tag `v1.2`), the signed-off release. One `make signoff` in a fresh clone of
+that commit rebuilt every stage to GDS, ECO included, with databases equal to those of the release build, and ended
+`SIGNOFF PASS bpu: 29 passed` (not applicable: lock, frozen, antenna, levels, faults) with the own checks passing
+(`runs/rebuild_1_2.rst`). Its RTL is that of commit a308095, which mends two faults of release 1.1 at clock and reset boundaries
 (`runs/release_1_2.rst`, review rows R18 to R20): the AXI4-Lite slave now clears from the first `cfg_clk` edge that
 samples `axi_aresetn` low, and the MBIST status crosses to `tck` as a code that changes one bit at a time, with the
 fail flags held at the TAP while it sees done. The testbench and `make status-crossing-cases` fail on release 1.1's
-RTL and pass on the new one. The release database was built in one folder whose stages before the ECO ran with the
-constraints of commit 9f82c5c and whose ECO ran from commits b0376f7 to a369516, with the constraints and
-`eco_clock` stamps set by hand (`runs/release_1_2.rst`). `signoff run signoff/bpu.toml --release` from 1fba576
-ended `SIGNOFF PASS bpu: 30 passed` (not applicable: frozen, antenna, levels, faults) on that database.
+RTL and pass on the new one. `signoff run signoff/bpu.toml --release` from 1fba576 ended `SIGNOFF PASS bpu: 30 passed` on the same database.
 
 **Release 1.1 is commit 2daaf5e** (tag `v1.1`), the release before: the RTL of release 1.0 (commit dafc9b4, frozen) at the outline that
 the present die limit gives (core 344.52 x 84.51 um, die 346.68 x 86.67 um, 30,046.8 um2), with 32 clusters of spare
@@ -116,8 +114,6 @@ Open:
   picks another reference register for the port budgets than sign-off's sessions of one corner each; its setup
   margin of 15 ps covers that on this layout (+7.5 ps at SS in sign-off against +15.5 ps in the ECO), but the two
   are not made to agree.
-- Release 1.2 is not signed off: no `make signoff` from a clean checkout of the release commit has passed
-  (`signoff/pending`, row `make-signoff`).
 - Why the detailed route took 2 h 30 min here against 4 h 14 min for release 1.1, and whether the routed database
   before the ECO already missed the shift-mode hold, were not traced.
 - Release 1.0's own record says that the 10 ps rise in clock slew and the 115 extra hold cells against the closure
