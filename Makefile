@@ -213,10 +213,10 @@ include $(wildcard mk/*.mk)
 
 .PHONY: ci ci-function ci-flow layout-png
 
-# The README's test command: function checks and the flow through placement, side by side
+# The README's test command: function checks, the bench's fault cases and the flow through placement, side by side
 ci:
 	$(MAKE) model-test vectors-check check-floorplan-cases check-cells-cases check-spares-cases xcheck xcheck-cases tap-sequence-cases status-crossing-cases $(MACRO_LIBS)
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function ci-flow bench-cases
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function

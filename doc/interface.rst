@@ -767,4 +767,7 @@ ports. The block can deliver one block on each stream in every cycle.
        wrote the same BTB bank.
 
 These latencies are those of the current design, given so that a testbench can bound
-its waits. Only the handoff bound is a requirement.
+its waits. Only the handoff bound is a requirement. The testbench holds the design to
+the start's 8 cycles exactly, for every start redirect that it presents until it sees
+``be_upd_ready`` high and that no other redirect, reset, flush or MBIST run follows
+before the first block.

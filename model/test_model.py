@@ -436,6 +436,18 @@ def test_positions_program_covers_every_base_counter_position():
     assert len({base_row(block) for block in blocks}) == 1
 
 
+def test_base_rows_program_pairs_rows_64_apart():
+    from gen_vectors import BASE_ROWS_ORIGIN, CONDITIONAL, base_rows_program
+    program = base_rows_program(BASE_ROWS_ORIGIN)
+    conditionals = [pc for pc, branch in program.branches.items() if branch.kind == CONDITIONAL]
+    assert len(conditionals) == 2
+    low, high = sorted(conditionals)
+    # One counter position in base row 0 and in base row 64, which differ only in bit 6 of the row
+    assert base_row(low >> 3) == 0x00 and base_row(high >> 3) == 0x40
+    assert base_position(low >> 3, 0) == base_position(high >> 3, 0)
+    assert (low & 7) == (high & 7)
+
+
 def test_late_program_paths_leave_one_history():
     from gen_vectors import LATE_ORIGIN, late_program
     program = late_program(LATE_ORIGIN)

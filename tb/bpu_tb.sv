@@ -169,6 +169,7 @@ module bpu_tb;
       note_error("no check was made in this run");
     run_finished = 1'b1;
     $display("FIGURE cycles %0d", cycle);
+    $display("first blocks after a start timed: %0d", start_block_count);
     $display("summary: test %s, %0d checks, %0d blocks matched, %0d dropped, %0d ERROR lines",
              test_name, check_count, matched_total(), dropped_count[0] + dropped_count[1], error_count);
     if (error_count == 0)
@@ -213,6 +214,8 @@ module bpu_tb;
         run_vectors("update", 1'b0);
         if (error_count == 0)
           replay_after_reset("straight");
+        if (error_count == 0)
+          replay_after_reset("base_rows");
       end
       "tagged":       run_vectors("tagged", 1'b0);
       "backpressure": run_backpressure();

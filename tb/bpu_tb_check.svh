@@ -53,6 +53,13 @@
   bit     hold_excused = 1'b0;
   bit     quiet_history [64];
 
+  // First block after a start redirect presented until be_upd_ready is seen high, counted from the last cycle
+  // of the redirect as the integration notes give it
+  localparam int START_BLOCK_CYCLES = 8;
+  bit     start_block_armed = 1'b0;
+  longint start_redirect_last = -1;
+  int     start_block_count = 0;
+
   // Walk length watch
   bit     walk_watch = 1'b0;
   longint walk_start_cycle = 0;
@@ -479,14 +486,35 @@
       if (be_redir_valid && !core_in_reset) begin
         if (start_pending) begin
           start_seen = 1'b1;
+          start_redirect_last = cycle;
         end else begin
           take_redirect(be_redir_stream, be_redir_ftq, be_redir_slot, be_redir_taken);
+          start_block_armed = 1'b0;
         end
       end
 
-      // Prediction starts in the first cycle after the walk without a redirect
-      if (start_pending && start_seen && be_upd_ready === 1'b1 && !be_redir_valid && !walk_watch)
+      // The first block after such a start is presented a fixed number of cycles after the redirect's last
+      // cycle, when no other redirect, reset, flush or MBIST run comes between. The queues are empty then, so
+      // this is the block that the start's first lookup writes into its queue.
+      if (start_block_armed && (valid[0] || valid[1])) begin
+        start_block_armed = 1'b0;
+        start_block_count++;
+        if (cycle - start_redirect_last != START_BLOCK_CYCLES)
+          fail($sformatf("first block after a start presented %0d cycles after the redirect's last cycle, expected %0d",
+                         cycle - start_redirect_last, START_BLOCK_CYCLES));
+        else
+          pass_check();
+      end
+      if (start_pending || mbist_window)
+        start_block_armed = 1'b0;
+
+      // Prediction starts in the first cycle after the walk without a redirect. A start redirect that was
+      // held until then ends in the cycle before; one that ended during the walk is held by the block and
+      // is not timed.
+      if (start_pending && start_seen && be_upd_ready === 1'b1 && !be_redir_valid && !walk_watch) begin
         start_pending = 1'b0;
+        start_block_armed = (start_redirect_last == cycle - 1);
+      end
     end
 
     quiet_history[cycle % 64] = !valid[0] && !valid[1] && be_upd_ready !== 1'b1;

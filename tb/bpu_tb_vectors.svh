@@ -8,6 +8,7 @@
 
   operation_t operations [$];
   int         vector_depth = 0;
+  string      vector_path = "";
 
   // Read the whole file: E lines fill the expected lists, every other line is an operation
   task automatic load_vectors(input string path, output bit ok);
@@ -20,6 +21,7 @@
     int          expected_count;
     ok = 1'b0;
     expected_count = 0;
+    vector_path = path;
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -165,8 +167,8 @@
             @(negedge clk);
             waited++;
             if (waited > 8000) begin
-              fail($sformatf("line %0d: stream %0d did not reach %0d blocks", op.line, op.arg[0][0],
-                             int'(op.arg[1])));
+              fail($sformatf("%s line %0d: stream %0d did not reach %0d blocks", vector_path, op.line,
+                             op.arg[0][0], int'(op.arg[1])));
               report_checker_state();
               return;
             end
@@ -207,7 +209,7 @@
           window_end_cycle = cycle;
         end
         default:
-          fail($sformatf("line %0d: unknown operation", op.line));
+          fail($sformatf("%s line %0d: unknown operation", vector_path, op.line));
       endcase
       if (error_count > 0)
         return;
@@ -242,6 +244,8 @@
     run_operations();
     $display("vectors done at cycle %0d: stream 0 matched %0d, stream 1 matched %0d, dropped %0d", cycle,
              expect_next[0], expect_next[1], dropped_count[0] + dropped_count[1]);
+    if (start_block_count == 0)
+      fail($sformatf("%s.vec: no first block after a start was timed", name));
   endtask
 
   // Replay a vector file after a directed part, from a fresh core and AXI reset

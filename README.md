@@ -63,7 +63,7 @@ checks are the project's scripts on the same database (`make own-checks` and `ma
 | Routing | M1 to M7, no violation | 0 router violations, no global-route overflow, 531,214 um of wire (1.1: 535,733) | met |
 | DRC, LVS | the kit's deck; pins on their nets | both pass | met |
 | Equivalence | final netlist equal to the synthesized one and the RTL | both pass | met |
-| Gate-level bench | every run on both netlists | 24 of 24 pass | met |
+| Gate-level bench | every run on both netlists | 24 of 24 pass (release 1.2's bench) | met |
 | Crossings | every crossing listed with its scheme | 37 crossings, all pass (1.1: 34) | met |
 | Power, MBIST workload | recorded | 36.3 mW (24.8 mW of macros) | recorded |
 | IR drop | 2.4% per rail at the MBIST power | 1.14% (7.96 mV) on VDD, 1.20% on VSS; 1.1: 1.21%, 1.18% | met |
@@ -107,7 +107,18 @@ the ECO's window measured as sign-off measures it and the clock nets mended befo
 bbea559b723d4fce968c20bd505551a0), the gate-level MBIST record (`runs/mbist_final.rst`), the chain trace and the scan
 shift simulation in Verilator and four-state Icarus (`runs/scan_final.rst`) and the own checks.
 
+Closed after release 1.2, with no change to the RTL, constraints or layout: two faults that had passed every bench
+run are now caught (`runs/mutants.rst`, Two faults outside the draw). The vectors gained `tests/cases/base_rows.vec`,
+conditionals at one base counter position in base rows 0 and 64, replayed in `+test=update`; the checker now times
+the first block after each held start redirect, 8 cycles after its last cycle as the interface description's
+latency table gives. `make bench-cases` shows each fault failing and is part of `make ci`. On this bench
+`signoff run --only lock,design,bench,coverage,mutants` passes with the figures of release 1.2 (mutants 28 of 30
+and 16 of 20, coverage 98.5% and 97.2%).
+
 Open:
+- The gate-level bench (sign-off's `gatesim`) has not been run with this bench on the final netlist, which only a
+  full `make signoff` (about 6 hours) rebuilds; the gate-level figure above is release 1.2's, with its bench. On the
+  synthesized netlist of the same RTL, `gatesim` passes all 12 runs of this bench from four starts each.
 - Hold at FF is +1.8 ps, on a scan hop in `u_ftq1` (release 1.1: +1.4 ps on `u_t3_bank0`'s write data into its
   macro). The macros' hold times come from their typical-only views, so hold into a macro is an estimate.
 - The ECO's own timing reads input paths up to 8 ps better than sign-off does, since its session with two corners
@@ -137,7 +148,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `bc`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 20 to 30 minutes): model tests, vector check, the own checks' bad cases, the reset X check, the MBIST status crossing simulation with its bad cases, then the sign-off function checks (lock, design, bench, coverage, mutants) beside the flow through global placement with the spare cells, `signoff --early` on the placed database, the floorplan and scan check, the cell mix check and the spare cell check |
+| `make ci` | the test command (about 20 to 30 minutes): model tests, vector check, the own checks' bad cases, the reset X check, the MBIST status crossing simulation with its bad cases, then the sign-off function checks (lock, design, bench, coverage, mutants) beside the bench's fault cases (`make bench-cases`) and the flow through global placement with the spare cells, `signoff --early` on the placed database, the floorplan and scan check, the cell mix check and the spare cell check |
+| `make bench-cases` | builds the bench on the RTL and on a patched copy for each fault in `tests/cases/bench/`, and shows each fault failing the runs named in its case, with the text on its `expect:` line, where the RTL passes them (`scripts/bench_case.py`, about 8 minutes) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make vectors` | regenerates `tests/cases/*.vec` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to GDS; a stage is redone when the content of its inputs changes (`make grt` stops after global route, for trials) |
