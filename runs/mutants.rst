@@ -63,21 +63,22 @@ interface states:
 Two faults outside the draw
 ---------------------------
 
-Two one-line faults that are not among the drawn mutants passed every run of the
-bench at commit 5e7c15c:
+Two one-line faults that are not among the drawn mutants, each with the test that
+sees it and why the other runs do not:
 
 .. list-table::
    :header-rows: 1
 
    * - Fault
-     - Why the bench missed it
-     - Test that now sees it
+     - What the other runs do not reach
+     - Test that sees it
    * - ``rtl/bpu_update.sv``: ``base_waddr`` takes ``block[8:3]`` for ``block[9:3]``,
        so the base counters of rows 64 to 127 are trained in rows 0 to 63
-     - No vector program put a conditional branch in a block whose base row is 64 to
-       127 (``B[9]`` = 1). The only branches there were the jumps of the mixed
-       program, whose prediction does not read a counter, and no conditional sat at
-       the positions of rows 0 to 63 that the misplaced writes reached.
+     - No other vector program has a conditional branch in a block whose base row is
+       64 to 127 (``B[9]`` = 1). The only other branches there are the jumps of the
+       mixed program, whose prediction does not read a counter, and no other
+       conditional sits at the positions of rows 0 to 63 that the misplaced writes
+       reach.
      - ``tests/cases/base_rows.vec`` (``base_rows_vectors`` in
        ``model/gen_vectors.py``), replayed in ``+test=update`` after
        ``straight.vec``: a conditional in base row 64 that is always taken and one
@@ -87,9 +88,9 @@ bench at commit 5e7c15c:
    * - ``rtl/bpu_ftq.sv``: ``candidate_bypass`` compares ``tail != candidate`` for
        ``tail == candidate``, so a block written into an empty queue reaches the
        port one cycle later, through the queue
-     - The checker matched blocks by order and content, not by cycle. The handoff
+     - The checker matches blocks by order and content, not by cycle. The handoff
        figure is the distance between the two streams' blocks, which both move by a
-       cycle, so it stayed at 2.
+       cycle, so it stays at 2.
      - The checker times the first block after each start redirect that the bench
        holds until ``be_upd_ready`` is high: it must be presented 8 cycles after the
        redirect's last cycle (the interface description, Latency and throughput; the
@@ -104,7 +105,7 @@ fail with the text on the case's ``expect:`` line. It is part of ``make ci``. Th
 bench is built at ``-O0``, since its main test process compiles to one C++ function
 of about 240,000 lines that took about 50 minutes at the default ``-Os``.
 
-Run at the working tree that became the commit after 5e7c15c (the make target took
+Run on the bench, cases and RTL of commit 1c71db2 (the make target took
 8 min 10 s; each build about 2 min 40 s):
 
 .. list-table::
@@ -130,11 +131,10 @@ Run at the working tree that became the commit after 5e7c15c (the make target to
 
 The first fault also passes ``+test=workload`` with the new bench (run once by hand
 with that run alone, exit 0), which shows that the runner reports a fault that its
-runs do not catch as passing. An earlier form of the bench printed the second
-fault's message as a number, through a concatenated format string that Verilator
-took as a packed value; the runner then ended with exit 2 ("none printed" the
-expected text) and ``make bench-cases`` failed, which shows that a run failing for
-another reason is not taken for a caught fault.
+runs do not catch as passing. A run of the second case with its message printed
+otherwise than the ``expect:`` line gives ended with exit 2 ("none printed" the
+expected text), and ``make bench-cases`` failed, so a run that fails for another
+reason is not taken for a caught fault.
 
 With the new bench, ``signoff run signoff/bpu.toml --only lock,design,bench,coverage,mutants``
 passed: bench 17 of 17 items, coverage 98.5% of lines and 97.2% of branches, mutants

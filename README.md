@@ -107,11 +107,11 @@ the ECO's window measured as sign-off measures it and the clock nets mended befo
 bbea559b723d4fce968c20bd505551a0), the gate-level MBIST record (`runs/mbist_final.rst`), the chain trace and the scan
 shift simulation in Verilator and four-state Icarus (`runs/scan_final.rst`) and the own checks.
 
-Closed after release 1.2, with no change to the RTL, constraints or layout: two faults that had passed every bench
-run are now caught (`runs/mutants.rst`, Two faults outside the draw). The vectors gained `tests/cases/base_rows.vec`,
-conditionals at one base counter position in base rows 0 and 64, replayed in `+test=update`; the checker now times
-the first block after each held start redirect, 8 cycles after its last cycle as the interface description's
-latency table gives. `make bench-cases` shows each fault failing and is part of `make ci`. On this bench
+Closed after release 1.2, with no change to the RTL, constraints or layout: tests for two one-line faults outside
+the mutant draw (`runs/mutants.rst`, Two faults outside the draw). `tests/cases/base_rows.vec` puts conditionals at
+one base counter position in base rows 0 and 64 and is replayed in `+test=update`; the checker times the first block
+after each held start redirect, 8 cycles after its last cycle as the interface description's latency table gives.
+`make bench-cases` shows each fault failing and is part of `make ci`. On the bench of commit 1c71db2,
 `signoff run --only lock,design,bench,coverage,mutants` passes with the figures of release 1.2 (mutants 28 of 30
 and 16 of 20, coverage 98.5% and 97.2%).
 
